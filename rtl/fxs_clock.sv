@@ -58,7 +58,9 @@ module fxs_clock (
   // The rate side resets from the port without a synchronizer. The rate mux
   // output stays stopped until two cycles after its own synchronized reset
   // releases, so this release never meets a clock edge.
-  fxs_clock_mux u_test_mux (
+  fxs_clock_mux #(
+    .TREE_ROOT (1'b1)
+  ) u_test_mux (
     .clk_a   (rate_clk),
     .clk_b   (scan_clk),
     .rst_a_n (rst_n),

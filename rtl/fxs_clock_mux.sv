@@ -1,6 +1,8 @@
 // Glitch-free clock mux
 
-module fxs_clock_mux (
+module fxs_clock_mux #(
+  parameter bit TREE_ROOT = 1'b0
+) (
   input  logic clk_a,
   input  logic clk_b,
   input  logic rst_a_n,
@@ -72,7 +74,9 @@ module fxs_clock_mux (
   );
 
   // Combine
-  fxs_clock_or u_combine (
+  fxs_clock_or #(
+    .TREE_ROOT (TREE_ROOT)
+  ) u_combine (
     .a (gated_a),
     .b (gated_b),
     .y (clk_out)

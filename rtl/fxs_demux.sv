@@ -318,7 +318,8 @@ module fxs_demux (
   // Check the calendar port
   assert property (@(posedge clk) disable iff (!rst_n) !(c8_read && cfg8));
   assert property (@(posedge clk) disable iff (!rst_n) !(c11_read && cfg11));
-  assert property (@(posedge clk) disable iff (!rst_n) lane_cfg11 == {20{cfg11}});
+  // The lane copies take no reset, so they agree from the second cycle after it
+  assert property (@(posedge clk) disable iff (!rst_n) $past(rst_n) |-> lane_cfg11 == {20{cfg11}});
   assert property (@(posedge clk) disable iff (!rst_n) !c11_read || c11_failed == {10{c11_failed[0]}});
 
 endmodule

@@ -128,7 +128,7 @@ module fxs_scheduler #(
   // Release pipeline
   logic [STAGES-1:0] stage_present;
   logic [STAGES-1:0] stage_read;
-  logic [3:0]        stage_group [STAGES];
+  logic [3:0]        stage_group [STAGES - 1];
 
   // Pick the lowest set bit
   function automatic logic [15:0] lowest(input logic [15:0] bits);
@@ -548,19 +548,27 @@ module fxs_scheduler #(
       stage_read[0] <= c6_grant_read;
       for (int s = 1; s < STAGES; s++) begin
         stage_present[s] <= stage_present[s - 1];
+      end
+      for (int s = 1; s < STAGES - 1; s++) begin
         stage_read[s] <= stage_read[s - 1] && !flush_group[stage_group[s - 1]];
       end
+
+      // Cancel in the last stage a read whose group flushes in this cycle too
+      // The release then leaves a register, because it enables the clock
+      // gates of every output lane pair across the strip.
+      stage_read[STAGES - 1] <= stage_read[STAGES - 2] && !flush_group[stage_group[STAGES - 2]]
+                                && !flush_event[stage_group[STAGES - 2]];
     end
   end
 
   always_ff @(posedge clk) begin
     stage_group[0] <= winner_group;
-    for (int s = 1; s < STAGES; s++) begin
+    for (int s = 1; s < STAGES - 1; s++) begin
       stage_group[s] <= stage_group[s - 1];
     end
   end
 
-  assign c12_release = stage_read[STAGES - 1] && !flush_group[stage_group[STAGES - 1]];
+  assign c12_release = stage_read[STAGES - 1];
 
   // Report an empty back end to the drain status
   assign back_empty = !c6_cfg && stage_present == '0 && inst_nonempty == 16'd0;

@@ -1,0 +1,11 @@
+// Simulation model of NAND2x2_ASAP7_75t_R
+
+module NAND2x2_ASAP7_75t_R (
+  input  wire A,
+  input  wire B,
+  output wire Y
+);
+
+  assign Y = ~(A & B);
+
+endmodule
