@@ -17,8 +17,10 @@ SYNTH_DEPS = $(STAMPS)/synth.hash
 
 # Tools: synthesis, equivalence, the router and the simulator
 include tools/tools.mk
+include tools/function.mk
+include tools/gatesim.mk
 
-.PHONY: ci signoff-function signoff-early place-timing
+.PHONY: ci script-tests signoff-function signoff-early signoff-layout place-timing
 .PHONY: all floorplan place cts route final model bench ci-flow check-floorplan check-floorplan-test picture FORCE
 all: final
 
@@ -47,14 +49,14 @@ $(STAMPS)/netlist.hash: $(SYNTH_NETLIST) FORCE
 	$(STAMP) $@ $(SYNTH_NETLIST) $(filter-out $(MODE_SDCS),$(wildcard sdc/*.sdc)) --settings flow/config.mk:none
 
 $(STAMPS)/floorplan.hash: $(STAMPS)/netlist.hash FORCE
-	$(STAMP) $@ $< flow/strip.tcl flow/pins.tcl flow/macros.tcl flow/pdn.tcl flow/scan_swap.tcl \
+	$(STAMP) $@ $< flow/strip.tcl flow/pins.tcl flow/macros.tcl flow/pdn.tcl flow/post_floorplan.tcl flow/scan_swap.tcl \
 	  --settings flow/config.mk:floorplan
 
 $(STAMPS)/place.hash: $(STAMPS)/floorplan.hash FORCE
-	$(STAMP) $@ $< flow/scan_stitch.tcl --settings flow/config.mk:place
+	$(STAMP) $@ $< flow/scan_stitch.tcl flow/place_repair.tcl --settings flow/config.mk:place
 
 $(STAMPS)/cts.hash: $(STAMPS)/place.hash FORCE
-	$(STAMP) $@ $< flow/post_cts.tcl --settings flow/config.mk:cts
+	$(STAMP) $@ $< flow/pre_cts.tcl flow/post_cts.tcl --settings flow/config.mk:cts
 
 $(STAMPS)/route.hash: $(STAMPS)/cts.hash FORCE
 	$(STAMP) $@ $< --settings flow/config.mk:route
@@ -105,8 +107,8 @@ picture: $(FLOW_RESULTS)/3_place.odb
 check-floorplan-test:
 	$(PYTHON) tests/test_check_floorplan.py
 
-# Continuous integration: the flow at full size through placement
-ci-flow: check-floorplan-test place check-floorplan
+# Continuous integration: the flow at full size through routing and GDS
+ci-flow: place check-floorplan final
 
 # Timing of the placed layout in hi and lo at the slow corner
 place-timing: $(FLOW_RESULTS)/3_place.odb
@@ -126,16 +128,28 @@ $(PLACED_NETLIST): $(FLOW_RESULTS)/3_place.odb
 	  openroad -exit -no_init -threads $(THREADS) scripts/def_to_verilog.tcl
 
 # Sign-off groups that need no layout, then the early checks on the placed layout
-SIGNOFF_FUNCTION = lock,design,bench,mutants
+SIGNOFF_FUNCTION = lock,design,bench,coverage,mutants
 signoff-function:
 	signoff run signoff/fxs.toml --only $(SIGNOFF_FUNCTION) --out build/signoff/function
 
 signoff-early: $(FLOW_RESULTS)/3_place.odb
 	signoff run signoff/fxs.toml --early $(FLOW_RESULTS)/3_place.odb.def --out build/signoff/early
 
+# Sign-off groups on the routed layout: macros, supplies, routes and router
+# DRC, parasitics and slack. A miss passes only where signoff/pending lists
+# it. The constraint audit of a whole run takes over an hour, so the
+# constraint checks run here on the placed layout (signoff-early).
+SIGNOFF_LAYOUT = placement,macros,grid,routing,parasitics,slack
+signoff-layout: $(FLOW_RESULTS)/6_final.gds
+	signoff run signoff/fxs.toml --only $(SIGNOFF_LAYOUT) --out build/signoff/layout
+
 # The test command of continuous integration
-ci: signoff-function ci-flow signoff-early
-	$(MAKE) equiv EQUIV_NETLIST=$(PLACED_NETLIST)
+ci: script-tests function-sim signoff-function ci-flow signoff-early signoff-layout
+	$(MAKE) --no-print-directory fourstate-final scan-final
+	$(MAKE) equiv EQUIV_NETLIST=$(FLOW_RESULTS)/6_final.v
+
+# The project's checks on their own good and bad inputs
+script-tests: check-floorplan-test check-views-test targets-test
 
 # Protocol models, by their own make fragment where there is one
 ifeq ($(wildcard murphi/model.mk),)
@@ -146,8 +160,7 @@ include murphi/model.mk
 endif
 
 # Testbench runs
-BENCH_FILES = $(RTL_FILES) $(RTL_MODELS) $(sort $(wildcard model/*.sv)) $(sort $(wildcard tb/*_pkg.sv)) \
-  $(filter-out %_pkg.sv,$(sort $(wildcard tb/*.sv)))
+BENCH_FILES = $(RTL_FILES) $(RTL_MODELS) $(sort $(wildcard model/*.sv)) tb/fxs_tb_pkg.sv tb/fxs_tb.sv
 BENCH_TESTS = config overhead calswitch skew16 bankcase smallgroups backtoback cfgsat flush reset \
   rateswitch workload
 bench:
@@ -160,3 +173,110 @@ bench:
 	test $$failed -eq 0
 
 FORCE:
+
+# Hand-off views
+#
+# Each timing model is written in a session of its own with one corner
+# loaded, because with both loaded every model gets the slow corner's
+# clock-to-output.
+VIEWS = $(BUILD)/views
+VIEW_LAYOUT = $(FLOW_RESULTS)
+VIEW_CORNERS = SS FF
+VIEW_MODES = hi lo shift
+VIEW_SPEFS = $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/fxs_top_$(corner).spef)
+VIEW_LIBS = $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/fxs_top_$(mode)_$(corner).lib))
+VIEW_SDCS = $(addprefix $(VIEWS)/,$(MODE_SDCS) sdc/fxs_common.sdc)
+VIEW_FILES = $(VIEWS)/fxs_top.gds $(VIEWS)/fxs_top.lef $(VIEWS)/fxs_top_pins.csv $(VIEW_SPEFS) $(VIEW_LIBS) $(VIEW_SDCS)
+VIEW_RUN = VIEW_ODB=$(VIEW_LAYOUT)/6_final.odb VIEW_DIR=$(VIEWS) \
+  $(ROUTER_EXE) -exit -no_init -threads $(THREADS) scripts/views.tcl
+
+.PHONY: views check-views-test
+views: $(VIEW_FILES)
+	$(PYTHON) scripts/check_views.py --views $(VIEWS) --corners $(VIEW_CORNERS) --modes $(VIEW_MODES)
+
+$(VIEWS)/fxs_top.gds: $(VIEW_LAYOUT)/6_final.gds
+	mkdir -p $(VIEWS)
+	cp $< $@
+
+$(VIEWS)/fxs_top_pins.csv: $(VIEW_LAYOUT)/6_final.gds scripts/pin_table.py
+	mkdir -p $(VIEWS)
+	$(PYTHON) scripts/pin_table.py --def $(VIEW_LAYOUT)/6_final.def --csv $@
+
+$(VIEWS)/fxs_top.lef $(VIEWS)/fxs_top.v $(VIEWS)/fxs_top_pg.v &: $(VIEW_LAYOUT)/6_final.gds scripts/views.tcl
+	mkdir -p $(VIEWS)/logs
+	VIEW_STEP=layout $(VIEW_RUN) > $(VIEWS)/logs/layout.log 2>&1 \
+	  || { tail -n 20 $(VIEWS)/logs/layout.log; exit 1; }
+
+$(VIEWS)/fxs_top_%.spef: $(VIEW_LAYOUT)/6_final.gds scripts/views.tcl
+	mkdir -p $(VIEWS)/logs
+	VIEW_STEP=parasitics VIEW_CORNER=$* $(VIEW_RUN) > $(VIEWS)/logs/parasitics_$*.log 2>&1 \
+	  || { tail -n 20 $(VIEWS)/logs/parasitics_$*.log; exit 1; }
+
+$(VIEW_LIBS): $(VIEWS)/fxs_top_%.lib: $(VIEW_SPEFS) $(MODE_SDCS) sdc/fxs_common.sdc scripts/views.tcl
+	VIEW_STEP=timing VIEW_MODE=$(firstword $(subst _, ,$*)) VIEW_CORNER=$(lastword $(subst _, ,$*)) \
+	  VIEW_SDC=sdc/fxs_$(firstword $(subst _, ,$*)).sdc $(VIEW_RUN) > $(VIEWS)/logs/timing_$*.log 2>&1 \
+	  || { tail -n 20 $(VIEWS)/logs/timing_$*.log; exit 1; }
+	grep -E "^(views:|wns|tns|worst slack)" $(VIEWS)/logs/timing_$*.log
+
+$(VIEWS)/sdc/%.sdc: sdc/%.sdc
+	mkdir -p $(dir $@)
+	cp $< $@
+
+# The view check on its own good and bad views
+check-views-test:
+	$(PYTHON) tests/test_check_views.py
+
+# Project measurements of the final layout
+#
+# The clock report times the tree in hi and lo at every corner, in three
+# router sessions side by side. The target check reads those reports with the
+# final DEF and the settings, and fails on a target missed or an input unread.
+FINAL_ODB = $(FLOW_RESULTS)/6_final.odb
+FINAL_DEF = $(FLOW_RESULTS)/6_final.def
+CLOCK_DIR = $(BUILD)/clock
+CLOCK_MODES = hi lo
+CLOCK_CORNERS = slow fast typical
+CLOCK_REPORTS = $(foreach mode,$(CLOCK_MODES),$(foreach corner,$(CLOCK_CORNERS),$(CLOCK_DIR)/$(mode)_$(corner).txt))
+CLOCK_SPEF = $(firstword $(wildcard $(FLOW_RESULTS)/6_final_$(1).spef $(FLOW_RESULTS)/6_final.spef))
+
+.PHONY: clock-report targets targets-test signoff fourstate-final scan-final
+
+clock-report:
+	@test -f $(FINAL_ODB) || { echo "clock-report: $(FINAL_ODB) is missing, make final builds it"; exit 1; }
+	rm -rf $(CLOCK_DIR)
+	mkdir -p $(CLOCK_DIR)
+	$(MAKE) --no-print-directory -j 3 $(CLOCK_REPORTS)
+
+$(CLOCK_DIR)/%.txt:
+	CLOCK_MODE=$(word 1,$(subst _, ,$*)) CLOCK_CORNER=$(word 2,$(subst _, ,$*)) CLOCK_DB=$(FINAL_ODB) \
+	  CLOCK_SPEF=$(call CLOCK_SPEF,$(word 2,$(subst _, ,$*))) CLOCK_REPORT=$@ CLOCK_DETAIL=$(CLOCK_DIR)/$*.csv \
+	  $(ROUTER_EXE) -exit -no_init -threads 1 scripts/clock_report.tcl > $(CLOCK_DIR)/$*.log 2>&1 \
+	  || { tail -n 20 $(CLOCK_DIR)/$*.log; exit 1; }
+
+targets:
+	$(PYTHON) scripts/targets.py --clock-dir $(CLOCK_DIR) --database $(FINAL_ODB) --def $(FINAL_DEF) \
+	  --config flow/config.mk --sdc sdc/fxs_hi.sdc sdc/fxs_lo.sdc
+
+# The target check on its own good and bad inputs
+targets-test:
+	$(PYTHON) tests/test_targets.py
+
+# Sign-off of the level, rebuilt to GDS from the checkout
+# The project's scripts run whatever the command's verdict, so that an OPEN
+# or FAIL still gives their figures, and the target fails if any part fails.
+SIGNOFF_SCRIPTS = clock-report targets function-sim fourstate-final scan-final
+
+# The netlist simulations on the final netlist
+fourstate-final: $(FLOW_RESULTS)/6_final.v
+	$(MAKE) --no-print-directory fourstate-sim NETLIST=$<
+
+scan-final: $(FLOW_RESULTS)/6_final.v
+	$(MAKE) --no-print-directory scan-sim NETLIST=$<
+signoff:
+	$(MAKE) --no-print-directory final
+	status=0; \
+	signoff run signoff/fxs.toml --out build/signoff/full || status=1; \
+	for script in $(SIGNOFF_SCRIPTS); do \
+	  $(MAKE) --no-print-directory $$script || status=1; \
+	done; \
+	exit $$status

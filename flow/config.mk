@@ -47,7 +47,7 @@ export DIE_AREA = 0 0 577.152 131.49
 export CORE_AREA = 2.16 2.16 574.992 129.33
 
 export FOOTPRINT_TCL = $(FXS_FLOW)/pins.tcl
-export POST_FLOORPLAN_TCL = $(FXS_FLOW)/scan_swap.tcl
+export POST_FLOORPLAN_TCL = $(FXS_FLOW)/post_floorplan.tcl
 export MACRO_PLACEMENT_TCL = $(FXS_FLOW)/macros.tcl
 export MACRO_PLACE_HALO = 2 2
 export MACRO_ROWS_HALO_X = 2
@@ -57,8 +57,16 @@ export PDN_TCL = $(FXS_FLOW)/pdn.tcl
 # Place stage
 export PLACE_DENSITY = 0.55
 export POST_GLOBAL_PLACE_TCL = $(FXS_FLOW)/scan_stitch.tcl
+export POST_RESIZE_TCL = $(FXS_FLOW)/place_repair.tcl
+# Repair setup at each stage with a margin of 10 ps, which routing takes
+export SETUP_SLACK_MARGIN = 10
 
 # CTS stage
+
+# Build the tree of LVT buffers, which take about 90 ps off the insertion
+# delay of an RVT tree at SS
+export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
+export PRE_CTS_TCL = $(FXS_FLOW)/pre_cts.tcl
 
 # Port budgets count from the built tree, so timing is repaired after it by the hook
 export SKIP_CTS_REPAIR_TIMING = 1

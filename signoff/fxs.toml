@@ -48,3 +48,9 @@ reason = "scan flops and chains are added by the layout flow"
 scheme = "reset"
 from = ["rst_n"]
 reason = "asynchronous reset, asserted at once and released through a two-flop synchronizer in each clock domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_clock.u_rate_mux.running_a", "u_clock.u_rate_mux.running_b", "u_clock.u_test_mux.running_a", "u_clock.u_test_mux.running_b"]
+gated_by = ["rate_sel", "test_mode"]
+reason = "each side of a glitch-free clock mux requests its clock only after the other side's running flag falls, and reads that flag through its own two-flop synchronizer; the mux select gates the request"

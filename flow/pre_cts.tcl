@@ -1,0 +1,47 @@
+# Before the clock tree
+
+# Take the macros' clock pins off the core clock, so that the tree builder
+# puts them on no macro tree of their own. Each pin is kept with the nearest
+# flop on the same net, in a global because hooks are sourced inside a
+# procedure. The hook after the tree clocks the pin beside that flop's leaf.
+set ::fxs_macro_clock_pins {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set pin [[$iterm getMTerm] getName]
+    if {$pin ni {clk rclk wclk}} {
+      continue
+    }
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      error "macro clock pin [$inst getName]/$pin is unconnected"
+    }
+
+    # Find the nearest flop on the same clock net
+    lassign [$iterm getAvgXY] ok x y
+    set nearest ""
+    foreach sink [$net getITerms] {
+      set flop [$sink getInst]
+      if {![string match *DFF* [[$flop getMaster] getName]] && ![string match SDF* [[$flop getMaster] getName]]} {
+        continue
+      }
+      lassign [$sink getAvgXY] ok sx sy
+      set distance [expr {abs($sx - $x) + abs($sy - $y)}]
+      if {$nearest eq "" || $distance < $nearest_distance} {
+        set nearest $sink
+        set nearest_distance $distance
+      }
+    }
+    if {$nearest eq ""} {
+      error "no flop shares the clock net of [$inst getName]/$pin"
+    }
+    lappend ::fxs_macro_clock_pins [list [$inst getName] $pin [[$nearest getInst] getName] [[$nearest getMTerm] getName]]
+    $iterm disconnect
+  }
+}
+if {[llength $::fxs_macro_clock_pins] == 0} {
+  error "no macro clock pin found"
+}
+puts "pre_cts: took [llength $::fxs_macro_clock_pins] macro clock pins off the core clock"
