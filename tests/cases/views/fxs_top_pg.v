@@ -1,0 +1,16 @@
+module fxs_top (clk_hi,
+    rst_n,
+    VDD,
+    VSS,
+    in_data,
+    out_data);
+ input clk_hi;
+ input rst_n;
+ inout VDD;
+ inout VSS;
+ input [1:0] in_data;
+ output [1:0] out_data;
+
+ DFFHQNx1_ASAP7_75t_L r0 (.VDD(VDD), .VSS(VSS), .CLK(clk_hi), .D(in_data[0]), .QN(out_data[0]));
+ DFFHQNx1_ASAP7_75t_L r1 (.VDD(VDD), .VSS(VSS), .CLK(clk_hi), .D(in_data[1]), .QN(out_data[1]));
+endmodule

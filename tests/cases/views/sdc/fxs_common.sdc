@@ -1,0 +1,5 @@
+# Test clocks and boundary
+
+create_clock -name clk_hi -period 709 [get_ports clk_hi]
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 3 [all_outputs]
