@@ -8,9 +8,12 @@ only the requirements and the plan. They worked concrete cases through it
 clock phases) and reported only faults they could show with a failing case.
 These are R1 to R10. The plan as fixed was then reviewed again in the same
 way, which gave S1 to S3. Each finding led to a change before RTL, and the
-*Requena-FXS specification* describes the result.
+*Requena-FXS specification* describes the result. L1 to L3 are faults that
+the layout trials showed later, kept here in the same form with the change
+that followed each.
 
-Runs are named by the testbench's ``test=`` argument.
+Runs of the main testbench are named by its ``test=`` argument, and runs of
+the clock and reset simulation by their own names.
 
 .. list-table::
    :header-rows: 1
@@ -47,7 +50,8 @@ Runs are named by the testbench's ``test=`` argument.
        releases with the core reset, two core_clk cycles after the clock runs
        again.
      - test=reset, in hi and lo, in mid-traffic and with a beat in the first
-       cycle after the reset.
+       cycle after the reset. ``make function-sim`` (resetalone, resetfirst,
+       resetmin), with the phase at ``core_clk`` checked at every reset.
    * - R3
      - Calendar switch from A to B while a member is 300 ns behind. A round's
        calendar select was only in the meta macro, which is read a cycle after
@@ -129,8 +133,10 @@ Runs are named by the testbench's ``test=`` argument.
      - Combine stages and clock buffers with matched rise and fall delays at
        their load. The PLL's 50% duty cycle is stated as an input
        assumption.
-     - The project's phase measurement at each core_clk sink and corner,
-       hi and lo. test=rateswitch.
+     - ``make clock-report`` (``scripts/clock_report.tcl``), both phases at
+       every core_clk sink and corner, hi and lo. ``make function-sim``
+       (clockswitch, resettransfer) for the switching. Measured, see
+       *Requena-FXS layout measurements*.
    * - S1
      - Under the rules of R1, one group with beats in slots 1 to 16 of each
        18-cycle period, two members 22 rounds behind and a PHY order by slot.
@@ -164,3 +170,32 @@ Runs are named by the testbench's ``test=`` argument.
        instances are enabled, disables them, reads STATUS until drained, then
        switches hi to lo to hi and into and out of shift with traffic
        restarted after each switch.
+   * - L1
+     - The test mux combine ended in an inverter that drove the clock tree.
+       The layout flow copied it out to every register and clock gate that
+       it drove, 11,744 copies in a routed trial, whose slews of up to
+       638 ps cut the high phase at core_clk to 280 ps at SS in hi.
+     - high
+     - The test mux combines with an inverter on each input and a NAND2, so
+       no inverter drives the tree. The rate mux keeps its NOR2 and inverter
+       pair, which costs less of the phase margin.
+     - ``make clock-report``, phases and clock slew at SS. Run record *Clock
+       tree rounds*.
+   * - L2
+     - A macro clock pin loads about 25 fF, as much as fifty flops. Hung on
+       the leaf nets of the tree, the pins slowed their leaves, and one leaf
+       with four macro pins had 195 ps of slew.
+     - medium
+     - The macro clock pins leave the core clock before the tree is built,
+       and each is driven afterwards by a copy of the leaf buffer of its
+       nearest flop, placed at the pin.
+     - ``make clock-report``, skew, insertion and slew with the macro pins as
+       sinks. Run record *Clock tree rounds*.
+   * - L3
+     - The placed layout missed setup in hi at SS by 124.8 ps over 125
+       endpoints with ideal clocks. The placer's own buffers drove the long
+       nets across the strip with weak cells.
+     - medium
+     - A setup repair on the placed layout after the placer's buffering
+       (``flow/place_repair.tcl``).
+     - ``make place-timing``. Run record *Setup repair at placement*.

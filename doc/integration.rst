@@ -6,8 +6,38 @@ Requena-FXS is a strip-shaped partition that sits between the PCS slice on its
 south edge and the client MAC slice on its north edge, one per 1.6 Tb/s port
 slice. It is hardened as one level in ASAP7, with its clocks, mode select and
 reset entering at the center of the south edge. The ports and beat formats are
-specified in the *Requena-FXS interface* document. This is a first version of
-the notes. The outline and the pin orders follow at RTL freeze.
+specified in the *Requena-FXS interface* document.
+
+Outline
+=======
+
+The block is a hard macro whose origin is the lower left corner of its die.
+The core, which holds the cell rows and the macros, is inset by 2.16 um on
+every side. The specification derives its size (section Sizes and margins).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - Box
+     - Lower left (um)
+     - Upper right (um)
+     - Size (um)
+   * - Die
+     - 0, 0
+     - 577.152, 131.490
+     - 577.152 x 131.490
+   * - Core
+     - 2.160, 2.160
+     - 574.992, 129.330
+     - 572.832 x 127.170
+
+Signals are routed on M2 to M7 inside the block, and M8 and M9 carry its
+power grid. The abstract blocks every routing layer over the whole die, so no
+chip wiring crosses the block and each pin is reached at the die edge. Every
+signal pin is a rectangle that touches the die boundary. On the south and
+north edges it is 0.024 um wide and 0.192 um deep on M5, and on the west edge
+0.192 um deep and 0.024 um tall on M4. The east edge has no pins.
 
 Pins
 ====
@@ -42,6 +72,375 @@ Pins
 
 Each lane's input and output pins lie in one column across the strip, so the
 PCS and MAC slices should order their pins by lane in the same way.
+
+Pin orders
+----------
+
+The tables below give the pins along each edge in order, with consecutive
+bits of one port in one row. Positions are pin centers, measured from the
+lower left corner of the die. The tables were written by
+``scripts/pin_table.py`` from the placed layout of commit 1b2c7d5. Pins are
+fixed by the floorplan and do not move in later stages, and ``make views``
+writes the position of every pin of the final layout to ``fxs_top_pins.csv``.
+
+On the south edge each ``in_data`` row is one lane pair, blocks 2m and 2m+1,
+below its two macros. The control, clock and reset pins stand between pairs 4
+and 5, at the center of the strip. On the north edge each lane has its 66 ``out_data`` bits followed by its 7
+``out_client`` bits, and ``out_valid`` and ``out_resp`` stand at the center.
+On the west edge ``scan_en`` is lowest, and the chains follow from south to
+north, each with its ``scan_in`` below its ``scan_out``.
+
+.. Pin tables written by scripts/pin_table.py from build/fxs/flow/results/asap7/fxs_top/base/3_place.odb.def
+
+.. list-table:: South edge, west to east
+   :header-rows: 1
+   :widths: 52 10 10 14 14
+
+   * - Pins
+     - Count
+     - Layer
+     - First x (um)
+     - Last x (um)
+   * - ``in_data[0:131]``
+     - 132
+     - M5
+     - 2.844
+     - 50.412
+   * - ``in_data[132:263]``
+     - 132
+     - M5
+     - 51.756
+     - 99.372
+   * - ``in_data[264:395]``
+     - 132
+     - M5
+     - 100.716
+     - 148.332
+   * - ``in_data[396:527]``
+     - 132
+     - M5
+     - 149.628
+     - 197.244
+   * - ``in_data[528:659]``
+     - 132
+     - M5
+     - 198.588
+     - 246.204
+   * - ``in_valid``
+     - 1
+     - M5
+     - 283.020
+     -
+   * - ``in_tag[0:3]``
+     - 4
+     - M5
+     - 283.932
+     - 286.716
+   * - ``in_oh``
+     - 1
+     - M5
+     - 287.628
+     -
+   * - ``in_cfg``
+     - 1
+     - M5
+     - 288.588
+     -
+   * - ``rst_n``
+     - 1
+     - M5
+     - 289.500
+     -
+   * - ``clk_hi``
+     - 1
+     - M5
+     - 290.412
+     -
+   * - ``clk_lo``
+     - 1
+     - M5
+     - 291.324
+     -
+   * - ``scan_clk``
+     - 1
+     - M5
+     - 292.236
+     -
+   * - ``rate_sel``
+     - 1
+     - M5
+     - 293.196
+     -
+   * - ``test_mode``
+     - 1
+     - M5
+     - 294.108
+     -
+   * - ``in_data[660:791]``
+     - 132
+     - M5
+     - 330.972
+     - 378.588
+   * - ``in_data[792:923]``
+     - 132
+     - M5
+     - 379.884
+     - 427.500
+   * - ``in_data[924:1055]``
+     - 132
+     - M5
+     - 428.844
+     - 476.460
+   * - ``in_data[1056:1187]``
+     - 132
+     - M5
+     - 477.756
+     - 525.372
+   * - ``in_data[1188:1319]``
+     - 132
+     - M5
+     - 526.716
+     - 574.332
+
+.. list-table:: North edge, west to east
+   :header-rows: 1
+   :widths: 52 10 10 14 14
+
+   * - Pins
+     - Count
+     - Layer
+     - First x (um)
+     - Last x (um)
+   * - ``out_data[0:65]``
+     - 66
+     - M5
+     - 2.844
+     - 24.156
+   * - ``out_client[0:6]``
+     - 7
+     - M5
+     - 24.492
+     - 26.460
+   * - ``out_data[66:131]``
+     - 66
+     - M5
+     - 26.796
+     - 48.108
+   * - ``out_client[7:13]``
+     - 7
+     - M5
+     - 48.444
+     - 50.412
+   * - ``out_data[132:197]``
+     - 66
+     - M5
+     - 51.756
+     - 73.116
+   * - ``out_client[14:20]``
+     - 7
+     - M5
+     - 73.452
+     - 75.420
+   * - ``out_data[198:263]``
+     - 66
+     - M5
+     - 75.708
+     - 97.068
+   * - ``out_client[21:27]``
+     - 7
+     - M5
+     - 97.404
+     - 99.372
+   * - ``out_data[264:329]``
+     - 66
+     - M5
+     - 100.716
+     - 122.076
+   * - ``out_client[28:34]``
+     - 7
+     - M5
+     - 122.412
+     - 124.380
+   * - ``out_data[330:395]``
+     - 66
+     - M5
+     - 124.668
+     - 146.028
+   * - ``out_client[35:41]``
+     - 7
+     - M5
+     - 146.364
+     - 148.332
+   * - ``out_data[396:461]``
+     - 66
+     - M5
+     - 149.628
+     - 170.988
+   * - ``out_client[42:48]``
+     - 7
+     - M5
+     - 171.324
+     - 173.292
+   * - ``out_data[462:527]``
+     - 66
+     - M5
+     - 173.580
+     - 194.940
+   * - ``out_client[49:55]``
+     - 7
+     - M5
+     - 195.276
+     - 197.244
+   * - ``out_data[528:593]``
+     - 66
+     - M5
+     - 198.588
+     - 219.948
+   * - ``out_client[56:62]``
+     - 7
+     - M5
+     - 220.284
+     - 222.252
+   * - ``out_data[594:659]``
+     - 66
+     - M5
+     - 222.540
+     - 243.900
+   * - ``out_client[63:69]``
+     - 7
+     - M5
+     - 244.236
+     - 246.204
+   * - ``out_valid``
+     - 1
+     - M5
+     - 288.060
+     -
+   * - ``out_resp``
+     - 1
+     - M5
+     - 289.068
+     -
+   * - ``out_data[660:725]``
+     - 66
+     - M5
+     - 330.972
+     - 352.332
+   * - ``out_client[70:76]``
+     - 7
+     - M5
+     - 352.668
+     - 354.636
+   * - ``out_data[726:791]``
+     - 66
+     - M5
+     - 354.924
+     - 376.284
+   * - ``out_client[77:83]``
+     - 7
+     - M5
+     - 376.620
+     - 378.588
+   * - ``out_data[792:857]``
+     - 66
+     - M5
+     - 379.884
+     - 401.244
+   * - ``out_client[84:90]``
+     - 7
+     - M5
+     - 401.580
+     - 403.548
+   * - ``out_data[858:923]``
+     - 66
+     - M5
+     - 403.836
+     - 425.196
+   * - ``out_client[91:97]``
+     - 7
+     - M5
+     - 425.532
+     - 427.500
+   * - ``out_data[924:989]``
+     - 66
+     - M5
+     - 428.844
+     - 450.204
+   * - ``out_client[98:104]``
+     - 7
+     - M5
+     - 450.540
+     - 452.508
+   * - ``out_data[990:1055]``
+     - 66
+     - M5
+     - 452.796
+     - 474.156
+   * - ``out_client[105:111]``
+     - 7
+     - M5
+     - 474.492
+     - 476.460
+   * - ``out_data[1056:1121]``
+     - 66
+     - M5
+     - 477.756
+     - 499.116
+   * - ``out_client[112:118]``
+     - 7
+     - M5
+     - 499.452
+     - 501.420
+   * - ``out_data[1122:1187]``
+     - 66
+     - M5
+     - 501.708
+     - 523.068
+   * - ``out_client[119:125]``
+     - 7
+     - M5
+     - 523.404
+     - 525.372
+   * - ``out_data[1188:1253]``
+     - 66
+     - M5
+     - 526.716
+     - 548.076
+   * - ``out_client[126:132]``
+     - 7
+     - M5
+     - 548.412
+     - 550.380
+   * - ``out_data[1254:1319]``
+     - 66
+     - M5
+     - 550.668
+     - 572.028
+   * - ``out_client[133:139]``
+     - 7
+     - M5
+     - 572.364
+     - 574.332
+
+.. list-table:: West edge, south to north
+   :header-rows: 1
+   :widths: 52 10 10 14 14
+
+   * - Pins
+     - Count
+     - Layer
+     - First y (um)
+     - Last y (um)
+   * - ``scan_en``
+     - 1
+     - M4
+     - 4.188
+     -
+   * - ``scan_in[k]`` then ``scan_out[k]``, k = 0 to 29
+     - 60
+     - M4
+     - 6.252
+     - 127.308
 
 Clocks
 ======
@@ -159,10 +558,52 @@ block's own figures.
 Power and IR drop
 =================
 
+The supply pins of the block are the M9 straps of its grid, 27 for each rail,
+each 1.6 um wide and running from y = 2.151 um to y = 129.339 um. The VSS
+straps are centered at x = 6.16 + 21.6n um and the VDD straps at
+x = 9.36 + 21.6n um, for n = 0 to 26. Your bumps or your grid connect to these
+straps. The grid below them is as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 18 18 50
+
+   * - Layer
+     - Direction
+     - Width (um)
+     - Pitch of a VDD and VSS pair (um)
+   * - M1, M2
+     - horizontal
+     - 0.018
+     - rails on the cell rows, 0.54
+   * - M5
+     - vertical
+     - 0.12
+     - 5.4, crossing the macros' M4 supply stripes
+   * - M6
+     - horizontal
+     - 0.288
+     - 10.8
+   * - M7
+     - vertical
+     - 0.544
+     - 21.6
+   * - M8
+     - horizontal
+     - 1.6
+     - 10.8
+   * - M9
+     - vertical
+     - 1.6
+     - 21.6
+
 The static IR drop must stay within 3% of the supply on each rail at HI and
 full load, with each macro accessed every cycle. The analysis feeds each rail
-at bump sites on M9, at a pitch of 50 um for each rail. If the chip's bumps are
-sparser, the analysis must be repeated with the real sites.
+at bump sites on its M9 straps, 50 um apart along the strip, with the VSS
+sites offset by 25 um from the VDD sites. The sites stand in two rows 50 um
+apart about the middle of the die height, each on the strap of its rail
+nearest to its grid position (``scripts/bump_sites.py``). If the chip's bumps
+are sparser, the analysis must be repeated with the real sites.
 
 The 3% is this block's share of the chip's budget, from its M9 bump sites to
 the cell rails. The drop in the top-level grid and the package adds to it,
@@ -170,15 +611,79 @@ because the drops of the levels add, and must be budgeted at chip level. The
 macro share of the block's drop is an upper estimate (see the specification,
 section Sizes and margins).
 
-Outline
-=======
+What the chip provides
+======================
 
-To be filled at RTL freeze: die and core size, the boundary and the layers
-and sizes of the pins.
+The constraints and the analysis above assume the following of the chip.
 
-Pin orders
-==========
+- ``clk_hi`` with a 50% duty cycle at the port (see Clocks), ``clk_lo`` and
+  ``scan_clk``, each from its own source and asynchronous to the others.
+- A driver at every input at least as strong, and a load at every output no
+  larger, than those in Port budgets. The timing models are written without
+  an input driver, so your own driver and wire are added to them at chip
+  level.
+- Port registers in the PCS and MAC slices clocked at this block's insertion
+  delay, because the port budgets count from the mean clock arrival at this
+  block's port registers. Each timing model gives the insertion of every
+  clock as its minimum and maximum clock tree path.
+- ``rate_sel`` and ``test_mode`` held steady in use, and ``rst_n`` as in
+  Resets.
+- Bumps on the M9 straps no sparser than the sites in Power and IR drop, and
+  the chip's own share of the IR-drop budget.
+- A layout for each of the four memory macros (``fakeram_256x128``,
+  ``fakeram7_256x32``, ``fakeregfile_32x46`` and ``fakeram7_64x256``). The
+  kit's memories are placeholders without layout, so the block's GDS refers
+  to them by name only.
 
-To be filled at RTL freeze: the pin order for the PCS slice along the south
-edge and for the MAC slice along the north edge, with the position of each
-pin.
+Hand-off views
+==============
+
+``make views`` writes the views from the final layout to
+``build/fxs/views/`` and then checks them with ``scripts/check_views.py``.
+The check fails when a view is missing or empty, names a cell other than
+``fxs_top``, or has ports or directions other than those of the netlist, and
+when a fast-corner model has no less insertion than the slow one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - File
+     - Content
+   * - ``fxs_top.gds``
+     - The final layout, a copy of the flow's GDS.
+   * - ``fxs_top.lef``
+     - The abstract, with the signal pins, the M9 supply straps as pins, and
+       each layer blocked over the die.
+   * - ``fxs_top.v``, ``fxs_top_pg.v``
+     - The netlist of the final layout, without and with the supply
+       connections.
+   * - ``fxs_top_SS.spef``, ``fxs_top_FF.spef``
+     - The parasitics of the final layout, extracted with the platform's
+       rules.
+   * - ``fxs_top_MODE_CORNER.lib``
+     - The timing model of each mode (``hi``, ``lo``, ``shift``) at each
+       corner (``SS``, 0.63 V and 100 C, and ``FF``, 0.77 V and 0 C).
+   * - ``sdc/fxs_MODE.sdc``, ``sdc/fxs_common.sdc``
+     - The constraints of each mode, as committed.
+   * - ``fxs_top_pins.csv``
+     - Every signal pin with its direction, edge, layer and center.
+
+Each timing model is written in a session of its own, with one corner
+loaded, from the extracted parasitics and the mode's constraints read without
+their input driver. The models include the derates of the constraints. The
+memories have a typical view only, so their share of every figure is an
+estimate. The model writer leaves out path exceptions given with ``-to`` or
+``-through``, so on the paths into the clock mux synchronizers a model can be
+tighter than sign-off.
+
+The platform's extraction rules hold a single model, so both SPEF files carry
+the same resistance and capacitance, and the corners differ only in their
+cell delays. Sign-off extracts its own parasitics, with the maximum at SS and
+the minimum at FF.
+
+The mode constraints are read from the folder that holds ``sdc/``, because
+they source ``sdc/fxs_common.sdc`` by that path. They also source the SDC
+helper of the sign-off installation, which places the port delays at the mean
+clock arrival of the port registers. Without it you must give each port delay
+a reference of your own at that arrival.

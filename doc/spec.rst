@@ -669,11 +669,14 @@ clock only while that flop of the other side is low. The wait is needed
 because an ICG still passes the high phase in which its enable falls, so a
 fast side that started on the enable alone could cut short a low phase of a
 slow side. Each side therefore waits for the other side's gate to have
-stopped, and a switch takes up to three edges of the old clock and three of
-the new one.
+stopped, three edges of the old clock after the select changes, and then
+starts through its own synchronizer and gate.
 
-The switch times below were measured in a simulation of the RTL clock unit,
-against the limit of eight cycles of the slower clock.
+A switch runs from the change of ``rate_sel`` or ``test_mode`` to the first
+edge of the new clock at ``core_clk``, and must end within eight cycles of the
+slower clock. The figures below are the worst of all runs of the clock and
+reset simulation (``make function-sim``), which sweeps the phase of the clocks
+and of the request, as *Requena-FXS clock and reset simulation* describes.
 
 .. list-table::
    :header-rows: 1
@@ -683,22 +686,45 @@ against the limit of eight cycles of the slower clock.
      - Measured
      - Limit
    * - hi to lo
-     - 5.6 ns
-     - 7.5 ns (8 clk_lo cycles)
+     - 4.693 ns
+     - 7.544 ns (8 clk_lo cycles)
    * - lo to hi
-     - 6.0 ns
-     - 7.5 ns (8 clk_lo cycles)
+     - 4.742 ns
+     - 7.544 ns (8 clk_lo cycles)
    * - into shift
-     - 26.7 ns
+     - 20.155 ns
      - 40 ns (8 scan_clk cycles)
    * - out of shift
-     - 15.6 ns
+     - 17.080 ns
      - 40 ns (8 scan_clk cycles)
 
-The combine stage of each mux is a NOR2 and inverter pair behind ICGx4DC
-gates, whose rise and fall delays match at their real load, and the clock
-buffers are chosen the same way, because the duty-cycle margin at HI is only
-4.6 ps (see the sizes below). A plain OR2 would lose 7.4 ps at SS. The test
+Each mux gates its two inputs with ICGx4DC cells and combines the gated
+clocks in one of two ways, whose rise and fall delays nearly cancel at their
+real load. A plain OR2 would lose 7.4 ps of phase at SS, more than the whole
+margin (see Phase margin under Sizes and margins).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 40 42
+
+   * - Mux
+     - Combine
+     - Reason
+   * - rate
+     - NOR2x2 followed by INVx4
+     - The slow NOR rise is followed by a fast inverter fall, so both edges
+       take nearly the same time.
+   * - test
+     - INVx4 on each input, then NAND2x2 (``fxs_clock_or`` with
+       ``TREE_ROOT`` set)
+     - Its output drives the clock tree. The layout flow copies a clock
+       inverter out to every register that it drives, so the root of the
+       tree must not be an inverter. The two inverters each drive one NAND
+       input and are not copied.
+
+The test-mux combine shortens the high phase more than the NOR2 pair (see
+Duty-cycle budget under Sizes and margins), but an inverter at the root of the
+tree cost far more, as the run record *Clock tree rounds* shows. The test
 enable of the mux gates is tied low, so that scan shift cannot open both
 inputs of a mux. The mux flops have an asynchronous reset and are kept out of
 the scan chains.
@@ -921,6 +947,15 @@ Sizes and margins
        the duty cycle by 4.6 ps, with the PLL at 50%. At LO the half period is
        471.5 ps.
      - 4.6 ps at HI
+   * - Duty-cycle budget
+     - Measured on a placed layout with estimated wires, at SS in hi, the
+       NOR2 and inverter combine of the rate mux shortens the high phase by
+       about 1 ps, and the inverter and NAND2 combine of the test mux by
+       about 4 ps. The two combines take about 5 ps of the 4.6 ps, so the
+       clock gates and buffers of the tree must lengthen the high phase by
+       about 0.4 ps, or the HI high phase falls short of 350 ps. The phases
+       of the routed layout are given in *Requena-FXS layout measurements*.
+     - about -0.4 ps left for the tree
    * - Port delays
      - Input 40% and output 45% of the period, counted from the mean clock
        arrival at the port registers. At HI an output register then has

@@ -1,0 +1,112 @@
+Clock tree rounds
+=================
+
+The first routed layouts missed every clock target. In run 5 the test mux
+combined its gated inputs with a NOR2x2 and an INVx4, and the inverter drove
+the whole tree. The layout flow copies a clock inverter out to every register
+and clock gate that it drives, and the routed layout held 11,744 clock
+inverters (INVx1), so most clock gates and many registers hung on a copy of
+their own. Their slews of up to 638 ps at SS cut the high phase at
+``core_clk`` to 280.5 ps. The tree was built from the platform's RVT buffers,
+and the insertion delay reached 837 ps.
+
+Run 6 combined both muxes with an INVx4 on each input and a NAND2x2, so no
+inverter drove the tree, and only 4 clock inverters remained. The high phase
+rose to 333.9 ps, but the low phase fell to 337.4 ps. The macro clock pins
+were still taken off the core clock before the tree and hung on the leaf net
+of their nearest flop after it, and a leaf with four of them had 195 ps of
+slew. A macro clock pin loads about 25 fF, as much as fifty flops::
+
+    post_cts: u_context.u_ctx_ram0.u_macro/wclk on clknet_leaf_368__031696_ beside u_input.r4_data$_SDFF_PP0_
+
+Run 7 built the tree from LVT buffers (``CTS_BUF_LIST``), returned both muxes
+to the NOR2 and inverter pair, and put a buffer after the test mux to keep the
+inverter off the tree. The flow removed that buffer and copied the inverter
+again (11,740 clock inverters). Run 7 also drove each macro clock pin from a
+copy of the leaf driver of its nearest flop. For all 31 pins that driver was
+one of the inverter copies, so the worst slew and the shortest high phase of
+the tree were at macro pins::
+
+    post_cts: u_context.u_ctx_ram0.u_macro/wclk on clkbuf_macro_0, a copy of u_clock.u_test_mux.u_combine.u_inv_22302
+    clock_report mode=hi corner=slow clock=clk_hi figure=skew_ps value=207.80 late=207.80 early=185.70
+    clock_report mode=hi corner=slow clock=clk_hi figure=high_phase_min_ps value=293.36 pin=u_deskew.u_bank1_pair5.u_macro/clk period=709.000000
+    clock_report mode=hi corner=slow clock=clk_hi figure=clock_slew_max_ps value=383.97 pin=clkbuf_macro_14/Y tree_pins=27117
+
+Run 8 takes what worked in each round. Measured on a placed layout
+with estimated wires at SS in hi, the NOR2 and inverter combine shortens the
+high phase by about 1 ps a stage, and the inverter and NAND2 combine by about
+4 ps. The rate mux therefore keeps the NOR2 pair, and only the test mux, whose
+output is the root of the tree, uses the NAND2 combine (``TREE_ROOT`` of
+``fxs_clock_or``). The tree is built from LVT buffers, and each macro clock
+pin is driven by a copy of its nearest flop's leaf buffer, placed at the pin
+(``flow/pre_cts.tcl`` and ``flow/post_cts.tcl``). Run 8 is that layout.
+
+All figures are at SS in hi, from ``make clock-report`` on the routed
+database with the flow's SPEF. The SRAM clock pins are loaded by the
+typical-only SRAM views, so their arrivals are estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 9 13 15 10 9 10 9 9 10
+
+   * - Run
+     - Tree buffers
+     - Rate mux combine
+     - Test mux combine
+     - Clock inverters
+     - Skew ps
+     - Insertion ps
+     - High phase ps
+     - Low phase ps
+     - Clock slew ps
+   * - 5
+     - RVT
+     - NOR2, INV
+     - NOR2, INV
+     - 11,744
+     - 314.2
+     - 837.3
+     - 280.5
+     - 349.2
+     - 637.6
+   * - 6
+     - RVT
+     - INV, NAND2
+     - INV, NAND2
+     - 4
+     - 113.9
+     - 646.1
+     - 333.9
+     - 337.4
+     - 195 at the leaf with four macro pins
+   * - 7
+     - LVT
+     - NOR2, INV
+     - NOR2, INV, buffer
+     - 11,740
+     - 207.8
+     - 639.0
+     - 293.4
+     - 350.9
+     - 384.0
+   * - 8
+     - LVT
+     - NOR2, INV
+     - INV, NAND2
+     - pending
+     - pending
+     - pending
+     - pending
+     - pending
+     - pending
+
+The run 8 row is to be filled in from its clock report once that layout is
+routed.
+
+Runs 5 to 7 all miss the insertion limit of 450 ps and the skew limit of
+60 ps, and none has both phases at 350 ps or more. The worst slew of the whole
+tree in run 6 was not recorded. Setup and hold of runs 5 to 7 were not taken,
+because the rounds were judged on the clock report alone. The lo mode and the
+fast and typical corners are recorded for run 5 only (*Requena-FXS layout
+measurements*). The per-combine figures of 1 and 4 ps come from the placed
+layout and have not been measured on a routed one.
