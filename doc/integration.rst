@@ -578,7 +578,7 @@ straps. The grid below them is as follows.
      - rails on the cell rows, 0.54
    * - M5
      - vertical
-     - 0.12
+     - 0.216
      - 5.4, crossing the macros' M4 supply stripes
    * - M6
      - horizontal
@@ -599,11 +599,14 @@ straps. The grid below them is as follows.
 
 The static IR drop must stay within 3% of the supply on each rail at HI and
 full load, with each macro accessed every cycle. The analysis feeds each rail
-at bump sites on its M9 straps, 50 um apart along the strip, with the VSS
-sites offset by 25 um from the VDD sites. The sites stand in two rows 50 um
+at bump sites on its M9 straps, 40 um apart along the strip, with the VSS
+sites offset by 20 um from the VDD sites. The sites stand in three rows 40 um
 apart about the middle of the die height, each on the strap of its rail
-nearest to its grid position (``scripts/bump_sites.py``). If the chip's bumps
-are sparser, the analysis must be repeated with the real sites.
+nearest to its grid position (``scripts/bump_sites.py``). Each bump has a
+16 um pad, which feeds its strap over the pad's width, so the analysis feeds
+each site at five points 3.2 um apart along the strap. If the chip's bumps
+are sparser or its pads smaller, the analysis must be repeated with the real
+sites.
 
 The 3% is this block's share of the chip's budget, from its M9 bump sites to
 the cell rails. The drop in the top-level grid and the package adds to it,

@@ -64,6 +64,10 @@ foreach index [lsort -integer [dict keys $context_macros]] slot {0 1 2 3} {
 }
 
 # Stack the meta macros at the east side of the center column, pins west
+# Leave four rows between them, because a wire to the pins of the lower one
+# broke M4 spacing to the upper one where the two abutted.
 set meta_x [expr {$strip::center_ux - $strip::back_gap / 2.0 - $strip::meta_w}]
-put [dict get $meta_macros 0] $meta_x $strip::row_ly R0
-put [dict get $meta_macros 1] $meta_x [expr {$strip::row_ly + $strip::meta_h}] R0
+set row_h [ord::dbu_to_microns [[[lindex [[ord::get_db_block] getRows] 0] getSite] getHeight]]
+set meta_gap [expr {4 * $row_h}]
+put [dict get $meta_macros 0] $meta_x [expr {$strip::row_ly - $meta_gap / 2.0}] R0
+put [dict get $meta_macros 1] $meta_x [expr {$strip::row_ly + $strip::meta_h + $meta_gap / 2.0}] R0
