@@ -8,7 +8,7 @@ only the requirements and the plan. They worked concrete cases through it
 clock phases) and reported only faults they could show with a failing case.
 These are R1 to R10. The plan as fixed was then reviewed again in the same
 way, which gave S1 to S3. Each finding led to a change before RTL, and the
-*Requena-FXS specification* describes the result. L1 to L3 are faults that
+*Requena-FXS specification* describes the result. L1 to L7 are faults that
 the layout trials showed later, kept here in the same form with the change
 that followed each.
 
@@ -135,8 +135,10 @@ the clock and reset simulation by their own names.
        assumption.
      - ``make clock-report`` (``scripts/clock_report.tcl``), both phases at
        every core_clk sink and corner, hi and lo. ``make function-sim``
-       (clockswitch, resettransfer) for the switching. Measured, see
-       *Requena-FXS layout measurements*.
+       (clockswitch, resettransfer) for the switching. Open: the switching
+       simulation keeps both phases at 354 ps or more, but the routed tree
+       of run 14 gives 350.9 ps high and 340.5 ps low in hi at SS (see
+       *Requena-FXS layout measurements*).
    * - S1
      - Under the rules of R1, one group with beats in slots 1 to 16 of each
        18-cycle period, two members 22 rounds behind and a PHY order by slot.
@@ -199,3 +201,41 @@ the clock and reset simulation by their own names.
      - A setup repair on the placed layout after the placer's buffering
        (``flow/place_repair.tcl``).
      - ``make place-timing``. Run record *Setup repair at placement*.
+   * - L4
+     - The release of a beat, a 16-to-1 flush cancel behind the last
+       pipeline register, enabled the clock gates of all ten output lane
+       pairs across the strip. The gates sit near the root of the tree, so
+       their enable check lost about 300 ps of skew, and it missed by
+       30.1 ps at SS in hi (run 8).
+     - high
+     - The cancel is taken one cycle earlier, from the flush of the cycle
+       before and the flush being raised, and the release leaves a register.
+     - signoff slack in every mode; test=flush and test=workload for the
+       unchanged behaviour; the equivalence checks of the final netlist.
+   * - L5
+     - The tree builder placed the clock muxes' own synchronizers about
+       500 ps down the core's tree, to balance them with the registers
+       behind the muxes, while the clock gates that they enable stayed at
+       the port. The rate mux's gate missed its enable check by 1.8 ps in
+       shift (run 8).
+     - medium
+     - After the tree, every clock pin in the clock unit is connected to its
+       source clock again and the tree buffers left without loads are
+       removed (``flow/post_cts.tcl``). The clock unit's gates are kept as
+       the RTL places them (``flow/post_floorplan.tcl``).
+     - signoff slack and clocks in every mode.
+   * - L6
+     - The two meta memories were stacked without a gap, and a wire to the
+       pins of the lower one broke M4 spacing to the upper one, the one
+       router violation of runs 5 to 10.
+     - low
+     - Four rows between the two macros (``flow/macros.tcl``).
+     - signoff routing and drc.
+   * - L7
+     - The IR drop in run 8 was 15.2% on VDD and 17.3% on VSS, worst at the
+       context memories, whose current the analysis draws through one M4
+       to M5 via above each macro, against 3%.
+     - high
+     - M5 straps of 0.216 um, and each bump modelled over its 16 um pad on
+       a 40 um grid.
+     - signoff ir. Open, see ``signoff/pending``.

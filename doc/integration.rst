@@ -79,7 +79,8 @@ Pin orders
 The tables below give the pins along each edge in order, with consecutive
 bits of one port in one row. Positions are pin centers, measured from the
 lower left corner of the die. The tables were written by
-``scripts/pin_table.py`` from the placed layout of commit 1b2c7d5. Pins are
+``scripts/pin_table.py`` from the placed layout of commit 1b2c7d5, and the
+final layout of commit b3d182f gives the same tables. Pins are
 fixed by the floorplan and do not move in later stages, and ``make views``
 writes the position of every pin of the final layout to ``fxs_top_pins.csv``.
 

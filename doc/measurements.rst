@@ -162,13 +162,11 @@ Results
 =======
 
 These figures come from ``make clock-report`` and ``make targets`` on the
-layout that ``make final`` built at commit 1b2c7d5, with the clock tree and
-placement hooks (``flow/pre_cts.tcl``, ``flow/post_cts.tcl``,
-``flow/place_repair.tcl``) as they stood before their own commit. The
-database is ``6_final.odb`` with the flow's ``6_final.spef``. Each cell of
-the table gives the slow, typical and fast corners in that order. The SRAM
-clock pins are loaded by the typical-only SRAM views at every corner, so
-their arrivals are estimates.
+layout that ``make final`` builds at commit b3d182f (run 14 in *Layout
+runs*). The database is ``6_final.odb`` with the flow's ``6_final.spef``.
+Each cell of the table gives the slow, typical and fast corners in that
+order. The SRAM clock pins are loaded by the typical-only SRAM views at every
+corner, so their arrivals are estimates.
 
 .. list-table::
    :header-rows: 1
@@ -181,28 +179,28 @@ their arrivals are estimates.
      - Result
    * - Clock skew
      - at most 60 ps
-     - 314.2, 216.3, 161.5
-     - 314.2, 216.3, 161.5
-     - missed
+     - 62.6, 49.8, 42.9
+     - 62.6, 49.8, 42.9
+     - missed at SS
    * - Insertion delay
      - at most 450 ps
-     - 837.3, 588.2, 448.1
-     - 835.6, 586.8, 446.9
-     - missed
+     - 557.2, 407.1, 322.9
+     - 553.8, 404.3, 320.6
+     - missed at SS
    * - ``core_clk`` high phase
      - at least 350 ps
-     - 280.5, 317.2, 330.8
-     - 399.2, 435.5, 449.1
-     - missed in hi
+     - 350.9, 355.2, 355.1
+     - 468.8, 473.2, 473.0
+     - met
    * - ``core_clk`` low phase
      - at least 350 ps
-     - 349.2, 355.3, 356.1
-     - 464.6, 471.1, 472.0
+     - 340.5, 344.8, 345.2
+     - 456.1, 460.9, 461.4
      - missed in hi
    * - Clock tree slew
      - none set
-     - 637.6, 414.6, 295.6
-     - 637.6, 414.6, 295.6
+     - 88.7, 78.6, 74.7
+     - 88.7, 78.6, 74.7
      - reported
 
 .. list-table::
@@ -214,30 +212,28 @@ their arrivals are estimates.
      - Measured
    * - SLVT share
      - at most 25%
-     - 4.1% (6,320 of 154,122 cells), met
+     - 8.6% (10,673 of 123,949 cells), met
    * - Scan chains
      - at most 1,000 flops
-     - 30 chains of 950 to 953 flops, all 28,587 scan flops stitched, met
+     - 30 chains of 946 to 953 flops, all 28,583 scan flops stitched, met
    * - Utilization
      - 62% at RTL freeze
-     - 71.0% (20,999 um² of cells and 30,757 um² of SRAM in a core of
-       72,847 um²)
+     - 68.3% routed (18,997 um² of cells and 30,757 um² of SRAM in a core
+       of 72,847 um²); 60.9% for the synthesized cells
 
-The tree reaches all 28,622 sinks (31 SRAM clock pins, 17,030 registers
-behind clock gates), and no clock pin lies off it. The misses have two
-causes that the per-sink files show. First, the flow's clock inverter repair
-copied the inverter of the test mux combine once for each of 11,736 loads,
-so that most clock gates and many registers hang on a copy of their own. The
-worst slew (637.6 ps at SS) is at the output of such a copy, and 7,695
-registers see a high phase under 340 ps in hi at SS. Second, the SRAM clock
-pins, which the hook after the tree hangs on the nearest leaf nets, arrive
-up to 837 ps after the clock edge at SS, against 523 to 828 ps for the
-registers. Without the SRAM pins the skew at SS is still 304.7 ps. The
-changes that followed, to the test mux combine, the tree buffers and the
-SRAM clock pins, are given in the run record *Clock tree rounds*.
+The tree reaches all 28,618 sinks (31 SRAM clock pins, 17,030 registers
+behind clock gates), and no clock pin lies off it. The tree is built of LVT
+buffers from the NAND2 combine of the test mux, with no inverter copies.
 
-The checks themselves were seen to fail. ``make targets-test`` runs 17 cases
-and passes, and each of its fault cases makes the target check fail on
-exactly the row it changes. The clock report fails on a database in which
-one SRAM clock pin was cut from the tree (it names the pin), and on a
-missing database.
+Three targets are missed. The insertion delay is about
+110 ps over, of which about 140 ps lies in the two clock muxes ahead of the
+tree; the typical corner meets it with 43 ps to spare. The skew is 3 ps over
+at SS and met at the other corners. The high phases in hi spread over
+18 ps between sinks (350.9 to 368.4 ps at SS), so the low phase reaches
+340.5 ps, because each buffer of the tree passes its rising and
+falling edges a little differently and the sinks sit at different depths.
+The spread alone is wider than the 9 ps window that the 350 ps bound leaves
+around the 354.5 ps half period, so no choice of combine cells alone closes
+R10; a tree whose buffers match their edges, or inverting pairs in the tree,
+would be needed. The earlier rounds are given in the run record *Clock tree
+rounds*.

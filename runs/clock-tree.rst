@@ -93,18 +93,54 @@ typical-only SRAM views, so their arrivals are estimates.
      - LVT
      - NOR2, INV
      - INV, NAND2
-     - pending
-     - pending
-     - pending
-     - pending
-     - pending
-     - pending
+     - 4
+     - 70.5
+     - 535.4
+     - 351.3
+     - 340.1
+     - 89.9
+   * - 10
+     - LVT
+     - NOR2, INV, kept
+     - INV, NAND2, kept
+     - 4
+     - 55.1
+     - 538.3
+     - 349.8
+     - 341.1
+     - 83.7
+   * - 13
+     - LVT
+     - NOR2, INV, kept
+     - INV, NAND2, kept
+     - 4
+     - 66.8
+     - 554.2
+     - 349.1
+     - 332.6
+     - 85.2
+   * - 14
+     - LVT
+     - NOR2, INV, kept
+     - INV, NAND2, kept
+     - 4
+     - 62.6
+     - 557.2
+     - 350.9
+     - 340.5
+     - 88.7
 
-The run 8 row is to be filled in from its clock report once that layout is
-routed.
+In run 8 the layout flow resized the clock unit's gates and gave them other
+flavors, so from run 10 on they are kept as the RTL places them
+(``flow/post_floorplan.tcl``), and the clock unit's own flops hang on their
+source clocks after the tree. Runs 13 and 14 have the final grid and floorplan, and run 14 buffers the
+clock ports too (see *Layout runs*). Its high phases in hi spread from 350.9
+to 368.4 ps over the sinks at SS, so that no offset of the combine cells alone can bring both
+phases within 350 ps; the spread comes from the tree's buffers.
 
-Runs 5 to 7 all miss the insertion limit of 450 ps and the skew limit of
-60 ps, and none has both phases at 350 ps or more. The worst slew of the whole
+Every run misses the insertion limit of 450 ps at SS, and none has both
+phases at 350 ps or more in hi. Runs 10, 13 and 14 are within 7 ps of the skew
+limit at SS and meet it at TT and FF. The worst slew of the whole
 tree in run 6 was not recorded. Setup and hold of runs 5 to 7 were not taken,
 because the rounds were judged on the clock report alone. The lo mode and the
 fast and typical corners are recorded for run 5 only (*Requena-FXS layout
