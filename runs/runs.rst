@@ -18,6 +18,13 @@ run 5       1b2c7d5, hooks uncommitted     GDS           not taken     not taken
 run 6       a8d892a, NAND2 in both muxes   GDS           not taken     not taken not taken not taken not taken  1   19,506
 run 7       a8d892a, LVT tree, NOR2 pairs  GDS           not taken     not taken not taken not taken not taken  1   20,570
 place-4     commit of its record           placement     -4.4          -0.01     met       not taken n/a        n/a not taken
+run 8       before 5164331                 GDS, sign-off -30.1 (SS)    not taken -1.8 shift met       none       1   not taken
+
+run 10      31ee341                        GDS, CI       met           0         met       met       none       1   19,293
+run 11      31ee341, meta gap, M6 5.4 um   GDS           -9.2 (flow)   -0.10     not taken not taken none       0   19,335
+run 12      31ee341, meta gap, M5 0.216    GDS           met (flow)    0         met       not taken none       0   19,156
+run 13      1e704ee                        GDS, sign-off met           0         met       met       none       0   19,156
+run 14      b3d182f                        GDS, sign-off +32.5         0         +187.5    +5.0 (FF) none       0   18,997
 =========== ============================== ============= ============= ========= ========= ========= ========== === =============
 
 Hold at placement is with ideal clocks. The place-2 and place-3 rows differ
@@ -27,9 +34,34 @@ of one netlist moved by up to 150 ps between runs with small changes.
 
 Runs 5 to 7 were judged on their clock trees alone (see *Clock tree
 rounds*), so their timing was not taken. Their cell area is that of the
-routed cells without taps, fillers and SRAMs. Run 8, the routed layout with
-the clock combine and tree of the clock tree rounds and the setup repair of
-place-4, is entered here when it has been measured.
+routed cells without taps, fillers and SRAMs.
+
+Run 8 went through a whole sign-off run. It missed setup in hi by 30 ps on
+18 clock gate enables of the output lane pairs, fed by the release, and in
+shift by 1.8 ps on the rate mux's own gate, whose synchronizer the tree had
+placed 500 ps down the core's tree. The release now leaves a register, and
+the clock unit's flops are clocked from their source clocks after the tree.
+Run 10, the layout of that commit, passed the slack group of sign-off in every
+mode and corner in continuous integration, but kept the router violation
+between the stacked meta macros that runs 5 to 10 all had. Run 11 separated
+them and doubled the M6 straps for IR drop: the violation went, but routed
+setup lost 9 ps and the skew grew to 79 ps. Run 12 kept the wider M5 straps
+and the old M6 pitch, and closed. Run 13 is run 12 built in the project's own
+build folder: its DEF is identical to run 12's, byte for byte. Its whole
+sign-off run passed slack, crossings, equivalence, LVS, gatesim and the
+function checks, but failed the electrical check: clk_hi, clk_lo, scan_clk
+and rst_n met logic without a buffer, because the placer's port buffering
+skips ports whose loads are kept cells. The run itself was then stopped by
+the machine running out of memory, with a second job beside it. Run 14
+buffers those four ports after the floorplan, and is the layout of the
+sign-off run in *Sign-off of run 14*; built in a scratch folder and in the
+project's folder, it gave the same DEF. "(flow)" marks
+the flow's final report in place of sign-off's.
+
+Run 8's IR drop in sign-off was 15.2% on VDD and 17.3% on VSS at the context
+memories, with one 1.6 um source point per bump on a 50 um grid; the median
+drop of the cells was 4%. The analysis now feeds each bump over its pad, on a
+40 um grid (*Requena-FXS integration notes*, Power and IR drop).
 
 Records of the runs that decided something:
 
@@ -37,3 +69,4 @@ Records of the runs that decided something:
 - *Placement timing of the strip broadcasts*
 - *Clock tree rounds*
 - *Setup repair at placement*
+- *Sign-off of run 14*
