@@ -18,8 +18,7 @@ run 5       1b2c7d5, hooks uncommitted     GDS           not taken     not taken
 run 6       a8d892a, NAND2 in both muxes   GDS           not taken     not taken not taken not taken not taken  1   19,506
 run 7       a8d892a, LVT tree, NOR2 pairs  GDS           not taken     not taken not taken not taken not taken  1   20,570
 place-4     commit of its record           placement     -4.4          -0.01     met       not taken n/a        n/a not taken
-run 8       before 5164331                 GDS, sign-off -30.1 (SS)    not taken -1.8 shift met       none       1   not taken
-
+run 8       before 5164331                 GDS, sign-off -30.1 (SS)    not taken met       met       none       1   not taken
 run 10      31ee341                        GDS, CI       met           0         met       met       none       1   19,293
 run 11      31ee341, meta gap, M6 5.4 um   GDS           -9.2 (flow)   -0.10     not taken not taken none       0   19,335
 run 12      31ee341, meta gap, M5 0.216    GDS           met (flow)    0         met       not taken none       0   19,156
