@@ -21,7 +21,7 @@ include tools/function.mk
 include tools/gatesim.mk
 include tools/assert.mk
 
-.PHONY: ci script-tests signoff-function signoff-early signoff-layout place-timing
+.PHONY: ci script-tests signoff-function signoff-early signoff-layout place-timing synth-def
 .PHONY: all floorplan place cts route final model bench ci-flow check-floorplan check-floorplan-test picture FORCE
 all: final
 
@@ -127,6 +127,13 @@ $(PLACED_NETLIST): $(FLOW_RESULTS)/3_place.odb
 	mkdir -p $(dir $@)
 	LAYOUT_DEF=$(FLOW_RESULTS)/3_place.odb.def LAYOUT_VERILOG=$(CURDIR)/$@ \
 	  openroad -exit -no_init -threads $(THREADS) scripts/def_to_verilog.tcl
+
+# Unplaced layout of the synthesized netlist, for a crossing check of changed RTL
+SYNTH_DEF = $(BUILD)/synth/fxs_top.def
+synth-def: $(SYNTH_DEF)
+$(SYNTH_DEF): $(SYNTH_NETLIST)
+	NETLIST_VERILOG=$(CURDIR)/$< NETLIST_DEF=$(CURDIR)/$@ \
+	  openroad -exit -no_init -threads $(THREADS) scripts/verilog_to_def.tcl
 
 # Sign-off groups that need no layout, then the early checks on the placed layout
 SIGNOFF_FUNCTION = lock,design,bench,coverage,mutants
@@ -275,6 +282,8 @@ fourstate-final: $(FLOW_RESULTS)/6_final.v
 
 scan-final: $(FLOW_RESULTS)/6_final.v
 	$(MAKE) --no-print-directory scan-sim NETLIST=$<
+	$(MAKE) --no-print-directory scan-capture NETLIST=$<
+	$(MAKE) --no-print-directory scan-capture-inject NETLIST=$<
 signoff:
 	$(MAKE) --no-print-directory final
 	status=0; \

@@ -2,15 +2,18 @@
 Requena-FXS netlist simulations
 ===============================
 
-Two simulations of a netlist complete the testbench of the RTL. The four-state
-simulation runs a netlist from an unknown start through reset and shows that
-no control output stays unknown. The scan shift simulation shifts patterns
-through every scan chain of a stitched netlist. Both are make targets in
-``tools/gatesim.mk`` (``fourstate-sim`` and ``scan-sim``), and their logs go to
-``build/gatesim``. Continuous integration and ``make signoff`` run both on the
-final netlist, through ``make fourstate-final`` and ``make scan-final``.
+Three simulations of a netlist complete the testbench of the RTL. The
+four-state simulation runs a netlist from an unknown start through reset and
+shows that no control output stays unknown. The scan shift simulation shifts
+patterns through every scan chain of a stitched netlist, and the scan capture
+simulation loads the chains, gives one capture edge and compares what the
+chains unload. All three are make targets in ``tools/gatesim.mk``
+(``fourstate-sim``, ``scan-sim`` and ``scan-capture``), and their logs go to
+``build/gatesim``. Continuous integration and ``make signoff`` run them on the
+final netlist, through ``make fourstate-final`` and ``make scan-final``, which
+runs both scan simulations.
 
-Both run in four states with the kit's cell models and the SRAM models of
+All three run in four states with the kit's cell models and the SRAM models of
 ``rtl/models/``, without timing. The kit gives models of its RVT cells only,
 while the netlist mixes RVT, LVT and SLVT cells, so the make target copies the
 RVT models under each suffix into ``build/gatesim/cells/`` before the first
@@ -134,6 +137,102 @@ The lengths on the placed netlist agree with those that the stitching step
 printed for the same placement. The scan run takes about 30 seconds and the
 four-state run a few seconds.
 
+Scan capture simulation
+=======================
+
+``make scan-capture NETLIST=...`` runs ``tb/fxs_scan_capture_tb.sv`` on a
+stitched netlist. Before the run, ``scripts/scan_capture.py`` works out the
+expected capture from the netlist itself and the functions that the kit's
+Liberty files (TT, all three Vt) give its cells. It does not use the
+simulator or the cells' Verilog models. You can give the netlist that the
+expectation comes from with ``CAPTURE_REFERENCE=...``. It is the simulated
+netlist unless you give another, and the planted faults below use it to
+compute the expectation from the good netlist.
+
+The script traces each chain from ``scan_in[i]`` to ``scan_out[i]`` through
+the buffers and inverters of each link, and fails if a scan flop is on no
+chain or on two. It draws a random load of one bit for each chain and shift
+cycle, and works out the state of every flop after the last shift edge. It
+then evaluates every cell in three values (0, 1 and unknown) twice, with the
+root of the core clock tree low and high, with the inputs held as the
+testbench holds them at the capture edge: ``test_mode`` 1, ``scan_en`` 0,
+``rst_n`` 1, ``rate_sel`` 0, and ``scan_in`` and every data input 0. An
+integrated clock gate is taken as its clock ANDed with its enable and test
+enable. A flop whose clock pin rises takes its next state from its Liberty
+function, and a flop whose clock pin stays low holds. Each macro output is
+unknown, and so is each flop outside the chains (the 22 flops of the clock
+unit). The clock is taken from the NAND at the root of the tree, because
+the test mux above it is held by these flops. The shift simulation shows that
+``scan_clk`` reaches every chain flop through it. A flop whose capture comes
+out unknown is masked. The script fails if a flop is masked for any cause
+other than a macro output, so that an unknown clock, a flop outside the chains
+or an undriven net can't hide part of the capture.
+
+The testbench enters test mode under reset as the shift simulation does,
+shifts the load in with ``scan_en`` high and gives one ``scan_clk`` edge with
+``scan_en`` low. Every clock gate then follows its own functional enable,
+because its test enable is ``scan_en``. It raises ``scan_en`` again, shifts
+the chains out and compares every unmasked bit with the expectation. It fails
+on a mismatch, on pattern files that are missing or short, and when no bit is
+compared.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 30 18 18
+
+   * - Netlist
+     - Capture
+     - Bits compared, faults
+     - Result
+   * - Final, run 17
+     - 30 chains of 950 to 953 flops, 28,587 flops. The capture edge
+       reaches 19,089 flops, and the clock gates hold 9,498. 1,793 masked.
+     - 26,794, 0
+     - pass
+   * - Final, run 17, inverter ``rebuffer6113`` before the D pin of
+       ``u_input.r3_inst[1]`` changed to a buffer
+     - as before
+     - 26,794, 1 (chain 9, unload bit 169)
+     - fail, as it must
+   * - Final, run 17, test enable of ``u_config.u_gate_r5`` tied to
+       ``test_mode`` (``make scan-capture-inject``)
+     - the edge reaches 291 more flops
+     - 26,794, 154 in 19 chains
+     - fail, as it must
+
+The faults were planted in copies of the final netlist. The expectation came
+from the good netlist (``CAPTURE_REFERENCE``), so each run shows that a
+netlist that captures differently fails. In the second copy the gate's test
+enable is tied to ``test_mode``, so the gate opens at the capture edge
+although its enable is low. Its flops then take new values instead of
+holding, which shows that the capture edge exercises the clock gates and their
+enables. ``make scan-capture-inject NETLIST=...`` repeats this second case on
+any netlist and passes only when the run fails with a mismatch, and ``make
+scan-final`` runs it after the two scan simulations.
+
+Every masked flop is a register loaded from a macro's read data:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20
+
+   * - Registers
+     - Flops
+   * - Deskew read registers of 11 of the 20 column halves
+       (``u_deskew.u_column_pair*.column0`` and ``column1``)
+     - 1,408
+   * - Deskew meta read register (``u_deskew.meta_column0``)
+     - 21
+   * - Context read (``u_context.r4_context``, ``r4_rounds_next``,
+       ``r4_oh_next``)
+     - 204
+   * - Calendar row (``u_demux.row10``)
+     - 160
+
+The other column read registers hold at the capture edge because their clock
+gates are closed, so their values are known. The evaluation takes about 15
+seconds and the simulation about a minute.
+
 What is not covered
 ===================
 
@@ -144,5 +243,12 @@ What is not covered
   script as ``build/fxs/placed/fxs_top.v``.
 - The four-state simulation runs in hi only. Lo and test mode after reset are
   not simulated on a netlist.
-- The scan simulation checks shift alone. Capture with ``scan_en`` low and
-  the clock gates' test enables are not checked.
+- The capture simulation applies one pattern with one capture edge. It does
+  not grade fault coverage, and it gives the macros no known contents, so the
+  paths from macro read data into registers are not compared. The macros'
+  inputs are captured by the macros only, so the address, data and enable
+  paths into them are not checked either.
+- The capture simulation is recorded on the final netlist of run 17 only.
+  The expectation assumes that ``core_clk`` follows ``scan_clk`` in test
+  mode, which the shift simulation and the clock and reset simulations check
+  instead.
