@@ -54,3 +54,30 @@ scheme = "synchroniser"
 from = ["u_clock.u_rate_mux.running_a", "u_clock.u_rate_mux.running_b", "u_clock.u_test_mux.running_a", "u_clock.u_test_mux.running_b"]
 gated_by = ["rate_sel", "test_mode"]
 reason = "each side of a glitch-free clock mux requests its clock only after the other side's running flag falls, and reads that flag through its own two-flop synchronizer; the mux select gates the request"
+
+# Design faults, each in a copy of the RTL
+[[fault]]
+patch = "tests/faults/deskew_bank_collision.patch"
+fails = "bench:run/test=bankcase"
+
+[[fault]]
+patch = "tests/faults/calendar_select_lost.patch"
+fails = "bench:run/test=calswitch"
+
+[[fault]]
+patch = "tests/faults/context_bypass_one.patch"
+fails = "bench:run/test=backtoback"
+
+[[fault]]
+patch = "tests/faults/clock_mux_enable_on.patch"
+command = "make function-sim FUNCTION_RANDOM_STARTS="
+says = "function: FAIL"
+
+# The crossing check reads the netlist of the layout, so the build writes the
+# resynthesized netlist there as an unplaced DEF. Without scan flops, shift
+# mode is searched too, and its reset item fails on the clean RTL as well, so
+# only the synchronizer item judges this fault.
+[[fault]]
+patch = "tests/faults/sync_stage_removed.patch"
+build = "make synth-def THREADS=3 && cp build/fxs/synth/fxs_top.def build/fxs/flow/results/asap7/fxs_top/base/6_final.def"
+fails = "crossings:synchroniser/u_clock.u_rate_mux.running_a"
