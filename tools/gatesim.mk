@@ -9,7 +9,7 @@ SIM_THREADS ?= 3
 RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
 RTL_MODELS ?= $(sort $(wildcard rtl/models/*.v))
 
-.PHONY: fourstate-sim scan-sim
+.PHONY: fourstate-sim scan-sim scan-capture scan-capture-inject
 
 # Netlist simulations
 #
@@ -50,3 +50,52 @@ scan-sim: $(CELL_MODELS)
 	test "$$flops" -gt 0 || { echo "gatesim: FAIL, no scan flops: give a stitched netlist"; exit 1; }; \
 	$(call GATESIM,fxs_scan_tb,+seed=$(SIM_SEED) +scan_flops=$$flops,$(GATESIM_DIR)/scan.log,SCAN)
 	@grep -E "^scan: [0-9]+ chains," $(GATESIM_DIR)/scan.log
+
+# Scan capture: the expected unload is computed from the Liberty functions of
+# CAPTURE_REFERENCE, by default the netlist simulated. The evaluation holds
+# the inputs where the testbench holds them at the capture edge, and takes the
+# core clock from the root of its tree, whose test mux the shift run checks.
+CAPTURE_REFERENCE ?= $(NETLIST)
+CAPTURE_SEED ?= $(SIM_SEED)
+CAPTURE_DIR = $(GATESIM_DIR)/capture
+CAPTURE_LOG ?= $(GATESIM_DIR)/capture.log
+CAPTURE_LIBERTY = $(foreach family,AO OA INVBUF SIMPLE SEQ,$(foreach flavour,RVT LVT SLVT,\
+  $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(family)_$(flavour)_TT_nldm_*.lib*)))
+CAPTURE_CLOCK_ROOT = u_clock.u_test_mux.u_combine.g_nand.u_nand/Y
+CAPTURE_HOLD = scan_en=0 test_mode=1 rst_n=1 rate_sel=0 scan_in=0 in_valid=0 in_tag=0 in_oh=0 in_cfg=0 in_data=0
+
+scan-capture: $(CELL_MODELS)
+	@test -f $(CAPTURE_REFERENCE) || { echo "gatesim: no netlist $(CAPTURE_REFERENCE)"; exit 1; }
+	@test "$(words $(CAPTURE_LIBERTY))" -eq 15 || { echo "gatesim: FAIL, $(words $(CAPTURE_LIBERTY)) of 15 Liberty files"; exit 1; }
+	@mkdir -p $(CAPTURE_DIR)
+	@rm -f $(CAPTURE_DIR)/pattern_*
+	@echo "gatesim: expected capture of $(CAPTURE_REFERENCE), log in $(CAPTURE_DIR)/expected.log"
+	@$(PYTHON) scripts/scan_capture.py --netlist $(CAPTURE_REFERENCE) --liberty $(CAPTURE_LIBERTY) \
+	  --clock-root $(CAPTURE_CLOCK_ROOT) --hold $(CAPTURE_HOLD) --chains 30 --seed $(CAPTURE_SEED) \
+	  --out $(CAPTURE_DIR)/pattern > $(CAPTURE_DIR)/expected.log 2>&1 \
+	  || { tail -n 20 $(CAPTURE_DIR)/expected.log; echo "gatesim: FAIL, no expected capture"; exit 1; }
+	@grep "^capture:" $(CAPTURE_DIR)/expected.log
+	@cycles=$$(sed -n 's/^cycles //p' $(CAPTURE_DIR)/pattern_summary.txt); \
+	$(call GATESIM,fxs_scan_capture_tb,+load=$(CAPTURE_DIR)/pattern_load.mem +expected=$(CAPTURE_DIR)/pattern_expect.mem \
+	  +care=$(CAPTURE_DIR)/pattern_care.mem +cycles=$$cycles,$(CAPTURE_LOG),CAPTURE)
+	@grep -E "^capture: [0-9]+ chains," $(CAPTURE_LOG)
+
+# The capture test on a bad netlist: a copy of NETLIST in which the test
+# enable of one clock gate is tied to test_mode. The gate then opens at the
+# capture edge with its enable low, so its flops must unload new values where
+# the good netlist holds them.
+CAPTURE_FAULT_GATE = u_config.u_gate_r5.u_cell
+CAPTURE_FAULT_NETLIST = $(GATESIM_DIR)/capture_fault.v
+CAPTURE_FAULT_LOG = $(GATESIM_DIR)/capture_fault.log
+
+scan-capture-inject:
+	@test -f $(NETLIST) || { echo "gatesim: no netlist $(NETLIST), give NETLIST=..."; exit 1; }
+	@mkdir -p $(GATESIM_DIR)
+	@sed '/\\$(subst .,\.,$(CAPTURE_FAULT_GATE)) /,/;/ s/\.SE([^)]*)/.SE(test_mode)/' $(NETLIST) > $(CAPTURE_FAULT_NETLIST)
+	@! cmp -s $(NETLIST) $(CAPTURE_FAULT_NETLIST) || { echo "inject: FAIL, no clock gate $(CAPTURE_FAULT_GATE)"; exit 1; }
+	@echo "inject: test enable of $(CAPTURE_FAULT_GATE) tied to test_mode in $(CAPTURE_FAULT_NETLIST)"
+	@if $(MAKE) --no-print-directory scan-capture NETLIST=$(CAPTURE_FAULT_NETLIST) CAPTURE_REFERENCE=$(NETLIST) CAPTURE_LOG=$(CAPTURE_FAULT_LOG) \
+	  > $(GATESIM_DIR)/capture_inject.log 2>&1; then echo "inject: FAIL, the fault was not caught"; exit 1; fi
+	@grep -q "^CAPTURE FAIL" $(CAPTURE_FAULT_LOG) && grep -q "capture: chain .* expected" $(CAPTURE_FAULT_LOG) \
+	  || { tail -n 5 $(GATESIM_DIR)/capture_inject.log; echo "inject: FAIL, the run failed without a mismatch"; exit 1; }
+	@echo "inject: caught, $$(grep -E '^capture: [0-9]+ chains,' $(CAPTURE_FAULT_LOG) | cut -d, -f4)"
