@@ -447,7 +447,7 @@ The sign-off configuration plants five faults of the design's own hazards, one
 at a time, in a copy of the project. Each is a patch of ``rtl/`` under
 ``tests/faults/`` and names the check, or the command, that must fail on it
 while passing on the clean copy. You run them with ``signoff run
-signoff/fxs.toml --only faults``, which took 11 minutes on three cores.
+signoff/fxs.toml --only faults``, which took 12 minutes on three cores.
 
 .. list-table::
    :header-rows: 1
