@@ -189,6 +189,11 @@ compared.
        reaches 19,089 flops, and the clock gates hold 9,498. 1,793 masked.
      - 26,794, 0
      - pass
+   * - Final, run 17, another load (``CAPTURE_SEED=2``)
+     - The edge reaches 19,336 flops, and the gates hold 9,251. 1,824
+       masked.
+     - 26,763, 0
+     - pass
    * - Final, run 17, inverter ``rebuffer6113`` before the D pin of
        ``u_input.r3_inst[1]`` changed to a buffer
      - as before
@@ -210,7 +215,8 @@ enables. ``make scan-capture-inject NETLIST=...`` repeats this second case on
 any netlist and passes only when the run fails with a mismatch, and ``make
 scan-final`` runs it after the two scan simulations.
 
-Every masked flop is a register loaded from a macro's read data:
+Every masked flop is a register loaded from a macro's read data. With the
+default load (seed 1) they are these:
 
 .. list-table::
    :header-rows: 1
