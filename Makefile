@@ -22,7 +22,7 @@ include tools/gatesim.mk
 include tools/assert.mk
 
 .PHONY: ci script-tests signoff-function signoff-early signoff-layout place-timing synth-def
-.PHONY: all floorplan place cts route final model bench ci-flow check-floorplan check-floorplan-test picture FORCE
+.PHONY: all floorplan place cts route final model bench ci-flow check-floorplan check-floorplan-test picture picture-units FORCE
 all: final
 
 # Layout flow
@@ -94,6 +94,13 @@ place: $(FLOW_RESULTS)/3_place.odb
 cts: $(FLOW_RESULTS)/4_cts.odb
 route: $(FLOW_RESULTS)/5_route.odb
 final: $(FLOW_RESULTS)/6_final.gds
+
+# Units by colour on the routed layout, with the clock tree above the leaves
+UNITS_DEF ?= $(FLOW_RESULTS)/6_final.def
+picture-units:
+	@test -f $(UNITS_DEF) || { echo "picture-units: $(UNITS_DEF) is missing, make final builds it"; exit 1; }
+	LAYOUT_DEF=$(UNITS_DEF) LAYOUT_IMAGE=$(CURDIR)/$(BUILD)/place_units.png QT_QPA_PLATFORM=offscreen \
+	  openroad -gui -exit -no_init -threads $(THREADS) scripts/unit_picture.tcl
 
 # Floorplan and scan targets, held to the placed layout
 check-floorplan: $(FLOW_RESULTS)/3_place.odb
