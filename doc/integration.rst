@@ -37,7 +37,30 @@ power grid. The abstract blocks every routing layer over the whole die, so no
 chip wiring crosses the block and each pin is reached at the die edge. Every
 signal pin is a rectangle that touches the die boundary. On the south and
 north edges it is 0.024 um wide and 0.192 um deep on M5, and on the west edge
-0.192 um deep and 0.024 um tall on M4. The east edge has no pins.
+0.192 um deep and 0.024 um tall on M4. The east edge has no pins. The
+outline and the pin shapes are those of the routed layout of run 17.
+
+Placement by unit
+-----------------
+
+The picture shows the routed layout of run 17. The standard cells are
+coloured by the unit that holds them, and the clock tree above its leaf
+buffers, with the clock muxes of ``u_clock``, is drawn in yellow. The 27
+macros are the hatched boxes, the payload pairs along the middle and the meta,
+calendar and context memories in the center column. ``make picture-units``
+draws it from the final DEF.
+
+.. image:: images/place_units.png
+   :alt: Routed layout of run 17 with the cells coloured by unit: u_input
+         along the south edge, u_deskew mostly east of the center column,
+         u_scheduler, u_demux and u_config mostly west of it, and the clock
+         tree spreading from the south center
+
+Synthesis keeps the unit only in the names of registers, kept cells and
+macros. Each other cell takes the unit of most of its neighbours in the
+netlist, so a cell on the boundary between two units can be drawn in either
+colour. Of about 100,000 such cells, 98 have no neighbour with a unit and are
+left uncoloured.
 
 Pins
 ====
@@ -79,10 +102,11 @@ Pin orders
 The tables below give the pins along each edge in order, with consecutive
 bits of one port in one row. Positions are pin centers, measured from the
 lower left corner of the die. The tables were written by
-``scripts/pin_table.py`` from the placed layout of run 15, the outline
-re-derived from the frozen netlist. Pins are
-fixed by the floorplan and do not move in later stages, and ``make views``
-writes the position of every pin of the final layout to ``fxs_top_pins.csv``.
+``scripts/pin_table.py`` from the routed layout of run 17, and are the same as
+those of run 15, the first layout on the outline re-derived from the frozen
+netlist. Pins are fixed by the floorplan and do not move in later stages, and
+``make views`` writes the position of every pin of the final layout to
+``fxs_top_pins.csv``.
 
 On the south edge each ``in_data`` row is one lane pair, blocks 2m and 2m+1,
 below its two macros. The control, clock and reset pins stand between pairs 4
@@ -91,7 +115,7 @@ and 5, at the center of the strip. On the north edge each lane has its 66 ``out_
 On the west edge ``scan_en`` is lowest, and the chains follow from south to
 north, each with its ``scan_in`` below its ``scan_out``.
 
-.. Pin tables written by scripts/pin_table.py from build/fxs/flow/results/asap7/fxs_top/base/3_place.odb.def
+.. Pin tables written by scripts/pin_table.py from build/fxs/flow/results/asap7/fxs_top/base/6_final.def of run 17
 
 .. list-table:: South edge, west to east
    :header-rows: 1
@@ -459,10 +483,76 @@ duty-cycle error at the port comes straight out of it, so an error in PLL A or
 in the route to the port must be reported back, and the phase check is then
 repeated with the real figure. ``clk_lo`` has a margin of over 120 ps.
 
-The clock tree's limits on insertion delay and skew, given in the
-specification (section Clock muxes), hold in both rates. The PCS and MAC
-slices are expected to match this block's insertion, which the port budgets
-below rely on.
+On run 17 the shortest low phase at ``core_clk`` in hi is 336.8 ps at SS,
+below the 350 ps limit, with a 50% duty cycle at the port (see Known limits
+and open items).
+
+Insertion delay
+---------------
+
+The specification limits the insertion delay and skew of the tree in both
+rates (section Clock muxes), so that the PCS and MAC slices can match this
+block's insertion. The port budgets below rely on that match. The table gives
+the rising-edge arrival at the 28,622 clock sinks of ``core_clk`` (28,591
+register and 31 macro clock pins), counted from the clock port through both
+muxes and the tree. The earliest arrival carries the 5% early derate, and the
+latest and the mean carry the 5% late derate. Skew is the larger spread of the
+late and of the early arrivals.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 12 18 18 18 24
+
+   * - Mode
+     - Corner
+     - Earliest (ps)
+     - Mean (ps)
+     - Latest (ps)
+     - Skew (ps)
+   * - hi
+     - SS
+     - 341.3
+     - 427.1
+     - 478.3
+     - 73.7
+   * - hi
+     - TT
+     - 261.7
+     - 327.2
+     - 367.2
+     - 59.1
+   * - hi
+     - FF
+     - 218.7
+     - 273.8
+     - 308.9
+     - 53.7
+   * - lo
+     - SS
+     - 338.5
+     - 424.7
+     - 475.9
+     - 73.7
+   * - lo
+     - TT
+     - 259.1
+     - 324.8
+     - 364.7
+     - 59.1
+   * - lo
+     - FF
+     - 216.2
+     - 271.4
+     - 306.4
+     - 53.7
+
+The figures are those of ``make clock-report`` on run 17, which reads the
+parasitics of the final layout at every corner. The mean is taken from the
+same report's arrival at each sink. The two rates share the tree after the
+rate mux and differ only in its input, so their figures differ by less
+than 3 ps. The macro clock pins load the tree with the capacitance of the
+typical-only memory views. Shift mode is not measured by the clock report.
+Its clock joins the same tree at the test mux.
 
 Resets
 ======
@@ -473,18 +563,26 @@ Resets
 the synchronous resets act, and the core reset follows ``rst_n`` directly. Its
 minimum lengths are given in the *Requena-FXS specification* (section Resets).
 
-- At power-up, hold ``rst_n`` low until the PLL of the selected clock has
-  locked. The clocks may toggle irregularly while ``rst_n`` is low, because
-  ``core_clk`` is stopped.
-- Set ``rate_sel`` and ``test_mode`` before ``rst_n`` rises and keep them
-  steady.
-- The core leaves reset a few cycles after ``rst_n`` rises. Beats that the PCS
-  slice offers earlier are ignored, so it can start sending at once or wait
-  out the bound in the specification.
-- Write both calendar rows of each instance before you enable it, because the
-  calendar is not reset.
-- For scan test, keep ``scan_clk`` running while ``rst_n`` is low.
-- Reset the block after scan shift and before you send traffic.
+Bring the block up in functional mode as follows:
+
+1. Hold ``rst_n`` low from power-up until the PLL of the selected clock has
+   locked, and for at least the minimum length. The clocks may toggle
+   irregularly while ``rst_n`` is low, because ``core_clk`` is stopped.
+2. Set ``rate_sel`` and ``test_mode`` before ``rst_n`` rises and keep them
+   steady.
+3. Release ``rst_n``. The core leaves reset within the bound that the
+   specification gives. Beats that the PCS slice offers earlier are ignored,
+   so it can start sending at once or wait out the bound.
+4. Write both calendar rows of each instance, its GROUP_NUM and its PHY_NUM,
+   and then enable it with its group id in CTRL. The calendar is not reset,
+   and PHY_NUM cannot be written while the instance is enabled.
+
+A reset in mid-traffic discards the beats in flight and the stored rounds and
+clears every register, so repeat step 4 after it. A reset during a clock switch abandons the
+switch, and ``core_clk`` comes up on the clock that ``rate_sel`` and
+``test_mode`` select when the reset ends. Scan test uses a reset of its own,
+given in Scan test, and the block must be reset in functional mode after scan
+shift and before you send traffic.
 
 Two cells matter to chip-level timing. The test-mode bypass of the core reset
 is the kit cell ``u_clock.u_rst_bypass.u_cell`` (AO21x2_ASAP7_75t_L, with
@@ -517,6 +615,24 @@ rounds of its leading members. Switch as follows:
 
 At LO the block serves at most twelve instances. The switch needs no reset.
 Entering and leaving scan mode with ``test_mode`` follows the same steps.
+
+Configuration
+=============
+
+The block is configured in-band, through the beat stream from the PCS slice.
+A configuration beat has ``in_valid`` and ``in_cfg`` at 1 and carries one
+command in block 0. It takes the beat slot of its cycle, so whoever injects
+configuration into the PCS stream must fit it between data and overhead
+beats. Each configuration beat returns one response beat on the output bus,
+with ``out_valid`` and ``out_resp`` at 1, and the MAC slice must
+route beats with ``out_resp`` set to the controller rather than to a client.
+
+The command and response layouts, the registers and the status codes are
+specified in the *Requena-FXS interface* document (sections Configuration,
+Registers, Status and Response beat). What a command sees when it meets
+traffic or another command on the same register or calendar row is given in
+section Ordering of that document. There is no other register access, and no interrupt,
+so a controller learns the state of an instance only by reading STATUS.
 
 Port budgets
 ============
@@ -556,14 +672,166 @@ The output delay is the MAC slice's capture window. The shift-mode figures
 are not set by the requirements and follow the same rule. They are this
 block's own figures.
 
+Each mode times its ports against the clock that it selects, as the next
+table shows. The mode inputs are held constant by case analysis in every
+mode, so no path from them is timed at the boundary.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 14 14 28
+
+   * - Ports
+     - hi
+     - lo
+     - shift
+     - Constraint
+   * - ``in_*``, ``scan_in``
+     - clk_hi
+     - clk_lo
+     - scan_clk
+     - Input delay of the table above.
+   * - ``out_*``, ``scan_out``
+     - clk_hi
+     - clk_lo
+     - scan_clk
+     - Output delay of the table above.
+   * - ``rst_n``
+     - 709 ps
+     - 943 ps
+     - 5 ns
+     - Maximum delay from the port, one period of the mode's clock, with no
+       hold or removal check.
+   * - ``rate_sel``
+     - 0
+     - 1
+     - 0
+     - Case analysis.
+   * - ``test_mode``
+     - 0
+     - 0
+     - 1
+     - Case analysis.
+   * - ``scan_en``
+     - 0
+     - 0
+     - 1
+     - Case analysis.
+
+``rst_n`` is asynchronous. In hi and lo it reaches only the asynchronous
+clears of the synchronizers, and its release is synchronized in each domain.
+In shift it reaches every reset flop through the test-mode bypass, and its
+release is not timed against ``scan_clk``, so the tester must release it
+while ``scan_clk`` is stopped (see Scan test). ``rate_sel`` and
+``test_mode`` are asynchronous too and are synchronized inside the clock
+muxes. Change them only as Rate switching describes.
+
+Scan test
+=========
+
+The block has full scan. Every register of the core is a scan flop on one of
+30 chains, and the clock gates of the core open while ``scan_en`` is 1. The
+22 flops of ``u_clock``, those of the two clock muxes and of the five reset
+synchronizers, have an asynchronous reset and are kept off the chains. The
+test enables of the mux gates are tied low, so that a shift can never open
+both inputs of a mux.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 10 66
+
+   * - Port
+     - Edge
+     - Use in test
+   * - ``test_mode``
+     - south
+     - 1 selects ``scan_clk`` at the test mux and takes the core reset
+       straight from ``rst_n``.
+   * - ``scan_clk``
+     - south
+     - Shift and capture clock, 200 MHz at most.
+   * - ``scan_en``
+     - west
+     - 1 shifts the chains and opens every clock gate, 0 captures.
+   * - ``scan_in[k]``
+     - west
+     - Input of chain k, k = 0 to 29.
+   * - ``scan_out[k]``
+     - west
+     - Output of chain k, driven by a buffer.
+   * - ``rst_n``
+     - south
+     - Core reset in test mode, acting at each ``scan_clk`` edge.
+
+The chains are stitched by location after placement, so their lengths and
+polarity belong to one layout and must be read from its netlist. Each link
+joins the inverted output of one flop to the scan input of the next, so a
+chain of odd length inverts. On run 17 the scan shift simulation of the final
+netlist (``make scan-final``) found these chains, with no fault:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - Chains
+     - Flops each
+     - Polarity
+   * - 0 to 28
+     - 953
+     - inverting
+   * - 29
+     - 950
+     - not inverting
+
+Together they hold all 28,587 scan flops of the netlist.
+
+Run a scan test in this order:
+
+1. Set ``test_mode`` to 1 with ``rst_n`` low, or switch into test mode as
+   Rate switching describes. Keep ``scan_clk`` running.
+2. Hold ``rst_n`` low for at least the test-mode minimum length that the
+   specification gives, with ``scan_clk`` running, so that the synchronous
+   reset reaches the core.
+3. Stop ``scan_clk`` and release ``rst_n``. The removal of ``rst_n`` is not
+   timed against ``scan_clk``, so it must not change while that clock runs.
+4. Restart ``scan_clk``, wait at least two cycles for the output flags to
+   leave reset, and raise ``scan_en``. The scan shift simulation waits four.
+5. Shift with ``scan_en`` at 1. The scan ports are timed against
+   ``scan_clk`` with the shift-mode budgets in Port budgets. The simulation
+   drives ``scan_in`` and samples ``scan_out`` at the falling edge of
+   ``scan_clk``.
+6. Lower ``scan_en`` for each capture, and raise it again to unload.
+7. After the test, switch ``test_mode`` back to 0 as Rate switching
+   describes, and reset the block in functional mode before any traffic. A
+   shift leaves the row maps and other control state arbitrary.
+
+No mode of the constraints times a capture (``test_mode`` at 1 with
+``scan_en`` at 0). See Known limits and open items.
+
 Power and IR drop
 =================
 
-The supply pins of the block are the M9 straps of its grid, 53 for VSS and 52
-for VDD, each 1.6 um wide and running from y = 2.151 um to y = 128.259 um. The
-VSS straps are centered at x = 6.16 + 10.8n um for n = 0 to 52, and the VDD
-straps at x = 9.36 + 10.8n um for n = 0 to 51. Your bumps or your grid connect
-to these straps. The grid below them is as follows.
+The supply pins of the block are the M9 straps of its grid, each 1.6 um wide
+and running from y = 2.151 um to y = 128.259 um. Your bumps or your grid
+connect to these straps. The positions are those of run 17.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 10 12 66
+
+   * - Pin
+     - Layer
+     - Straps
+     - Strap centers
+   * - VSS
+     - M9
+     - 53
+     - x = 6.16 + 10.8n um, n = 0 to 52
+   * - VDD
+     - M9
+     - 52
+     - x = 9.36 + 10.8n um, n = 0 to 51
+
+The grid below them is as follows.
 
 .. list-table::
    :header-rows: 1
@@ -611,15 +879,69 @@ sites offset by 20 um from the VDD sites. The sites stand in three rows 40 um
 apart about the middle of the die height, each on the strap of its rail
 nearest to its grid position (``scripts/bump_sites.py``). Each bump has a
 16 um pad, which feeds its strap over the pad's width, so the analysis feeds
-each site at five points 3.2 um apart along the strap. If the chip's bumps
-are sparser or its pads smaller, the analysis must be repeated with the real
-sites.
+each site at five points 3.2 um apart along the strap. The chip must feed the
+block at least this well. If its bumps are sparser or its pads smaller, the
+analysis must be repeated with the real sites.
+
+.. list-table:: Bump sites of run 17, 14 per row on each rail
+   :header-rows: 1
+   :widths: 10 45 45
+
+   * - Rail
+     - Site centers, x (um)
+     - Rows, y (um)
+   * - VDD
+     - 20.16, 63.36, 95.76, 138.96, 182.16, 225.36, 257.76, 300.96, 344.16,
+       376.56, 419.76, 462.96, 495.36, 538.56
+     - 25.205, 65.205, 105.205
+   * - VSS
+     - 38.56, 81.76, 124.96, 157.36, 200.56, 243.76, 276.16, 319.36, 362.56,
+       394.96, 438.16, 481.36, 524.56, 556.96
+     - 25.205, 65.205, 105.205
+
+On run 17 the sign-off command's ir check gives a worst drop of 2.59% on VDD
+and 2.58% on VSS, at the context memories, with these sites. The figures rest
+on the locked macro powers and the typical-only memory views, so they are
+estimates. The run record *Static IR drop of the power grid* gives the maps.
 
 The 3% is this block's share of the chip's budget, from its M9 bump sites to
 the cell rails. The drop in the top-level grid and the package adds to it,
 because the drops of the levels add, and must be budgeted at chip level. The
 macro share of the block's drop is an upper estimate (see the specification,
 section Sizes and margins).
+
+Power
+-----
+
+The table gives the power of the block for the chip's budget, in each mode
+where it has been measured.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 34 22 34
+
+   * - Mode
+     - Load
+     - Power
+     - Source
+   * - hi
+     - Every memory accessed every cycle, at the locked macro powers
+     - 323.7 mW (estimate), of which 235.7 mW in the memories and 23.1 mW
+       of clock power in the cells
+     - Sign-off power check, run 14 (*Sign-off of run 14*)
+   * - lo
+     - Every memory accessed every cycle
+     - not measured
+     -
+   * - shift
+     - Shift at 200 MHz
+     - not measured
+     -
+
+The memory share rests on the locked macro powers and the typical-only
+memory views, so the figure is an estimate. The power check has not been run
+on run 17, and no figure is yet measured in lo, where the block runs to save
+power, or in shift.
 
 What the chip provides
 ======================
@@ -633,11 +955,15 @@ The constraints and the analysis above assume the following of the chip.
   an input driver, so your own driver and wire are added to them at chip
   level.
 - Port registers in the PCS and MAC slices clocked at this block's insertion
-  delay, because the port budgets count from the mean clock arrival at this
-  block's port registers. Each timing model gives the insertion of every
-  clock as its minimum and maximum clock tree path.
-- ``rate_sel`` and ``test_mode`` held steady in use, and ``rst_n`` as in
-  Resets.
+  delay (see Insertion delay), because the port budgets count from the mean
+  clock arrival at this block's port registers. Each timing model gives the
+  insertion of every clock as its minimum and maximum clock tree path.
+- ``rate_sel`` and ``test_mode`` held steady in use, ``rst_n`` as in Resets,
+  and in test mode a tester that releases ``rst_n`` only while ``scan_clk``
+  is stopped (see Scan test).
+- A controller that reaches the block only through configuration beats in
+  the PCS stream, and a MAC slice that takes the response beats off the
+  output bus (see Configuration).
 - Bumps on the M9 straps no sparser than the sites in Power and IR drop, and
   the chip's own share of the IR-drop budget.
 - A layout for each of the four memory macros (``fakeram_256x128``,
@@ -652,7 +978,9 @@ Hand-off views
 ``build/fxs/views/`` and then checks them with ``scripts/check_views.py``.
 The check fails when a view is missing or empty, names a cell other than
 ``fxs_top``, or has ports or directions other than those of the netlist, and
-when a fast-corner model has no less insertion than the slow one.
+when a fast-corner model has no less insertion than the slow one. The views
+of run 17 were written from its final layout, and their check passed on all
+20 items.
 
 .. list-table::
    :header-rows: 1
@@ -697,3 +1025,69 @@ they source ``sdc/fxs_common.sdc`` by that path. They also source the SDC
 helper of the sign-off installation, which places the port delays at the mean
 clock arrival of the port registers. Without it you must give each port delay
 a reference of your own at that arrival.
+
+Known limits and open items
+===========================
+
+The block is not signed off. The items below are open on run 17, and each
+stands in ``signoff/pending`` under the key given, with its figure.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 36 14 32
+
+   * - Key
+     - Figure
+     - Limit
+     - Source
+   * - ``clock_insertion``
+     - 478.3 ps at SS in hi, 475.9 ps in lo (367.2 ps at TT, 308.9 ps at FF)
+     - 450 ps
+     - ``make clock-report``, run 17. Run 16, on the grid before the
+       present one, gave 418.0 ps.
+   * - ``clock_skew``
+     - 73.7 ps at SS (59.1 ps at TT, 53.7 ps at FF)
+     - 60 ps
+     - ``make clock-report``, run 17. Run 16 gave 44.0 ps.
+   * - ``core_clk_phase``
+     - Low phase in hi 336.8 ps at SS and 339.7 ps at TT. The high phase,
+       357.6 ps, is met.
+     - 350 ps
+     - ``make clock-report``, run 17.
+   * - ``flush_skew``
+     - A flush of 273 rounds in a group of fourteen overflows the leader of a
+       group of two held at 294 ns of skew, 240 cycles after the disable, and
+       six members of the flushing group overflow too.
+     - No beat dropped within the legal skew
+     - ``make bench BENCH_TESTS=flush BENCH_OPTIONS=+flushskew`` on the
+       frozen RTL.
+
+The three clock items matter at the chip boundary. The PCS and MAC slices
+must match an insertion that is over its limit at SS, and the low phase in hi
+misses even with a perfect duty cycle at ``clk_hi``, so no margin is left for
+a duty-cycle error of PLL A. Until the flush item is closed, avoid disabling
+an instance of a large group while another group runs near the full legal
+skew, because the flush can overflow the leader of that other group.
+
+The block has these further limits:
+
+- At LO the block serves at most twelve instances.
+- The memories are placeholder macros with typical-only timing views and no
+  layout. Every timing figure that touches them is an estimate, and the chip
+  must supply their layout (see What the chip provides).
+- No constraint mode times a scan capture (``test_mode`` at 1 and
+  ``scan_en`` at 0). Its paths are those of hi and lo on the slower
+  ``scan_clk`` through the same tree after the test mux, but their hold has
+  not been timed in that mode.
+- The scan shift simulation releases ``rst_n`` at a falling edge of a
+  running ``scan_clk``. It runs without delays, so it does not check that
+  release, and the constraints assume the release of Scan test, step 3.
+- The clock report covers hi and lo only. The insertion of ``scan_clk`` in
+  shift is given only by the shift timing models.
+- Of the sign-off command's groups, lock, design, bench, placement, grid,
+  macros, parasitics, electrical, slack, routing, ir and drc have been run on
+  run 17, with the constraint checks on its placed layout. The others, among
+  them lvs, crossings, antenna, power and gatesim, have not.
+- The IR-drop figures hold only for the bump sites in Power and IR drop.
+- The mode constraints source the SDC helper of the sign-off installation
+  (see Hand-off views).
