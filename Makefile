@@ -178,7 +178,7 @@ endif
 BENCH_FILES = $(RTL_FILES) $(RTL_MODELS) $(sort $(wildcard model/*.sv)) tb/fxs_tb_pkg.sv tb/fxs_tb.sv
 BENCH_TESTS = config overhead calswitch skew16 bankcase smallgroups backtoback cfgsat flush reset \
   rateswitch workload
-# Extra plusargs for every run, such as +flushskew for the flush run
+# Extra plusargs for every run, such as +verbose or +seed=N
 BENCH_OPTIONS ?=
 bench:
 	@passed=0; failed=0; \

@@ -297,9 +297,14 @@ the clock and reset simulation by their own names.
        Members 7 to 12 of the flushing group overflow too, because discards
        go lowest instance first.
      - high
-     - None yet. Ready reads ahead of discards, with the discards taken round
-       robin over the instances, passes every run of the testbench in a copy
-       of the RTL, but lengthens the grant path (run record *Flush against
-       legal skew*). Open, see ``signoff/pending``.
-     - test=flush with the ``+flushskew`` plusarg, which fails and is left
-       out of the sign-off bench.
+     - Ready reads take the slot ahead of discards, and a discard goes only
+       in a cycle in which no engine requests a read, read from the engine
+       request registers. Discards are taken round robin over the
+       instances. No ready read then waits for a discard, and each member of
+       a flushing group discards at least once in 18 cycles while the split
+       leaves at least as many slots as discarding members (*Requena-FXS
+       specification*, Arbiter). The read grant no longer depends on the
+       pending discards, so synthesis timing of the grant path improved
+       (run record *Flush against legal skew*).
+     - test=flush, whose phase *flush against skew* drives the worst split
+       and fails on the frozen RTL with 104 overflows.

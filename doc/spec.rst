@@ -163,8 +163,8 @@ A data beat that meets no obstruction (a single-member group that is aligned,
 with nothing else in flight) leaves in cycle 13. A configuration beat always
 takes the grant in its cycle 6, so its response leaves 13 cycles after the beat
 entered. A data beat can wait longer only for its group's slowest member, for
-its place in the group's PHY order, behind other groups, discards or a
-response on the single output, and for a read deferred by bank rule 4. The
+its place in the group's PHY order, behind other groups or a response on
+the single output, and for a read deferred by bank rule 4. The
 round that completes a group's alignment is granted one cycle later than a
 round of an aligned group (see Alignment and release), so it leaves in cycle
 14 when nothing else holds it. The limit of the requirements is 14 cycles
@@ -566,28 +566,61 @@ Arbiter
 -------
 
 The grant slot of each cycle goes, in this order of priority, to a
-configuration beat in cycle 6, to a discard (lowest instance first), and to a
-ready read chosen by rules 3 and 4 and round robin over engines. DEFERRED
-counts a cycle in which neither a configuration beat nor a discard takes the
-slot, some group has a read ready, and no read is granted.
+configuration beat in cycle 6, to a ready read chosen by rules 3 and 4 and
+round robin over engines, and to a discard. A discard takes the slot only
+when no engine requests a read in that cycle. The engine requests are
+registers, so the discard grant is decided from registers alone and does not
+wait for the read decision of its cycle, and the read decision does not
+depend on the pending discards. Discards are taken round robin over the
+instances that have one pending, starting above the instance that discarded
+last. DEFERRED counts a cycle in which no configuration beat takes the slot,
+some group has a read ready, and no read is granted. No discard is granted in
+such a cycle.
 
-Because discards go first, a flush of a large group holds back the reads of
-all other groups for as many cycles as it has rounds to discard. Under legal
-traffic this is a known limit of the order. In the worst split, a group of
-fourteen whose thirteen leading members are 300 ns ahead of the last one
-holds about 13 x 23.4 = 304 rounds, and a group of two beside it has a leader
-with 32 - 23.4 = 8.6 rounds of headroom, which it fills in about 155 cycles.
-Fewer members in the flushing group hold fewer rounds, and the headroom does
-not depend on the size of the other group, which needs two members to hold
-skew at all. Disabling the last member of the large group then makes the
-other group's leader overflow. Any flush that discards more than about 155
-rounds does so, and members of the flushing group with seven or more
-discarding members below them in instance order overflow in the same way.
-The flush run with the ``+flushskew`` plusarg drives this case and fails, as
-the run record *Flush against legal skew* shows. Letting ready reads go first
-would protect the other groups but not the flushing group's own members, so
-the discards would also have to be shared between the instances. The order
-is kept as specified until a change is decided.
+Reads go first so that a flush of one group cannot hold back the reads of
+another, and discards go round robin so that every member of a flushing group
+keeps pace with its own arrivals. With discards first and lowest instance
+first, a flush of a large group beside a group at the legal skew overflowed
+both groups (run record *Flush against legal skew*).
+
+The bound below takes P cycles per round of one instance at line rate, which
+is 18 at HI and 13.6 at LO, and a queue of 32 rounds. A member that is 300 ns
+(23.4 rounds) ahead of the slowest member of its group holds about 23.4
+rounds, which leaves it 8.6 rounds of headroom. Take a flushing group of F
+members and other groups of S members in all, with F + S at most 16.
+
+1. A ready read never waits for a discard. It waits only for configuration
+   beats, for the reads of other engines ahead of it in the round robin, and
+   for rule 4. The headroom of every member of the other groups is therefore
+   the same as without the flush, 8.6 rounds at 300 ns of skew, whatever F
+   is.
+2. A group that has caught up with its slowest member releases its S_g
+   members' rounds when that member delivers a round, at most once in P
+   cycles. The other groups thus take at most S slots in P cycles, and the
+   flushing group, while it aligns, takes none. With c configuration beats
+   in the same cycles, the discards get at least P - S - c slots in P
+   cycles. A group that has just aligned can release a backlog faster for a
+   while, which delays the discards by at most the rounds of that backlog.
+3. Between two discards of one member, every other member with a discard
+   pending gets at most one. With D members discarding (D is at most F),
+   each of them gets at least one discard in P cycles as long as
+   D + S + c is at most P. At HI, D + S is at most 16 against P = 18, and at
+   LO at most 12 against 13.6. A member then never gains a round while it
+   discards, beyond the phase of one arrival, and its headroom stays at
+   about 8.6 - 1 = 7.6 rounds or more.
+
+In the worst split (F = 14, S = 2) the thirteen leading members hold about
+13 x 23.4 = 304 rounds. Once the lagging member is disabled, the discards
+get at least 16 slots in 18 cycles, so each leader discards a round at least
+every 18 x 13 / 16 = 14.6 cycles and gains one every 18. Its 23.4 held rounds
+are gone after about 342 cycles, and it has stored about 19 new rounds
+meanwhile. With one group of sixteen (F = 16, S = 0) the fifteen leaders
+hold about 351 rounds and share every slot, so each discards a round every
+15 cycles, and its held rounds are gone after about 351 cycles. After
+that, each member discards up to its next flagged round and waits for the
+others, as in any alignment. That wait depends on the skew between the
+members and is not part of this bound. The flush run drives the worst split
+at 294 ns of skew (phase *flush against skew*) and requires no overflow.
 
 Bringing up a group
 -------------------

@@ -59,6 +59,7 @@ module fxs_scheduler #(
   logic [15:0] inst_flushed;
   logic [15:0] discard_request;
   logic [15:0] discard_pick;
+  logic [15:0] discard_above;
   logic [15:0] discard_grant;
   logic [15:0] discard_hold;
   logic [15:0] discard_granted;
@@ -120,6 +121,7 @@ module fxs_scheduler #(
   logic [15:0] read_bank1;
   logic        block_bank0;
   logic        block_bank1;
+  logic        any_request;
   logic        any_discard;
   logic        any_read;
   logic        read_slot;
@@ -130,19 +132,8 @@ module fxs_scheduler #(
   logic [STAGES-1:0] stage_read;
   logic [3:0]        stage_group [STAGES - 1];
 
-  // Pick the lowest set bit
-  function automatic logic [15:0] lowest(input logic [15:0] bits);
-    logic [15:0] below;
-    below = {bits[14:0], 1'b0};
-    below = below | {below[14:0], 1'b0};
-    below = below | {below[13:0], 2'b0};
-    below = below | {below[11:0], 4'b0};
-    below = below | {below[7:0], 8'b0};
-    return bits & ~below;
-  endfunction
-
-  // Pick round robin, starting above the last engine granted
-  // The engines above come first in one 32-bit search, folded at the end.
+  // Pick round robin, starting above the last one granted
+  // The bits above come first in one 32-bit search, folded at the end.
   function automatic logic [15:0] next_in_turn(input logic [15:0] bits, input logic [15:0] above);
     logic [31:0] order;
     logic [31:0] ahead;
@@ -369,9 +360,25 @@ module fxs_scheduler #(
   end
 
   assign grp_aligned_inst = inst_aligned;
-  assign discard_pick = lowest(discard_request);
-  assign discard_grant = c6_cfg ? 16'd0 : discard_pick;
-  assign any_discard = discard_request != 16'd0;
+
+  // Take discards round robin, starting above the last instance discarded
+  // Lowest first would serve the members of a large flushing group one after
+  // the other, and the last ones would overflow while they wait.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      discard_above <= '0;
+    end else if (any_discard) begin
+      discard_above <= ~((discard_grant << 1) - 16'd1);
+    end
+  end
+
+  // Give a discard only a slot that no engine asks to read
+  // The engine requests are registers, so the discard grant does not wait
+  // for the read decision of its own cycle.
+  assign any_request = request != 16'd0;
+  assign discard_pick = next_in_turn(discard_request, discard_above);
+  assign discard_grant = (c6_cfg || any_request) ? 16'd0 : discard_pick;
+  assign any_discard = discard_request != 16'd0 && !c6_cfg && !any_request;
 
   // Pick a read under the bank rules
   // Rule 3 prefers the reads of the fuller bank and rule 4 blocks every read
@@ -392,8 +399,8 @@ module fxs_scheduler #(
   assign winner = (take_bank1 ? winner_bank1 : 16'd0) | (take_bank0 ? winner_bank0 : 16'd0) | (take_any ? winner_any : 16'd0);
   assign any_read = (take_bank1 && any_bank1) || (take_bank0 && any_bank0) || (take_any && request != 16'd0);
 
-  // Give the slot to a configuration beat, then discards, then reads
-  assign read_slot = !c6_cfg && !any_discard;
+  // Give the slot to a configuration beat, then reads, then discards
+  assign read_slot = !c6_cfg;
   assign engine_granted = winner;
 
   always_comb begin

@@ -1605,7 +1605,7 @@ module fxs_tb;
     progress($sformatf("%0d rounds cancelled or discarded by flushes", scoreboard.cancelled));
     expect_true(model.overflow_count >= 1 && model.misalign_count >= 1 && model.flush_count >= 3,
                 "overflow, disables and misalignment seen");
-    if ($test$plusargs("flushskew")) flush_against_skew();
+    flush_against_skew();
   endtask
 
   // Flush of a large group while a small group holds the legal skew
@@ -1613,10 +1613,8 @@ module fxs_tb;
   // members 23 beats (about 294 ns) ahead of the last one, at line rate. The
   // host then disables the lagging member of group 5, whose thirteen leaders
   // each hold about 21 rounds. Those discards must not make the leader of
-  // group 6, with about 11 rounds of headroom, overflow, nor the last
-  // members of group 5, which wait for the discards of the others. The
-  // arbiter gives discards the slot ahead of reads, so this phase fails and
-  // runs only with +flushskew.
+  // group 6, with about 11 rounds of headroom, overflow, nor any member of
+  // group 5 while it waits for its turn to discard.
   task automatic flush_against_skew();
     int slots[$];
     int phy[$];
