@@ -611,12 +611,12 @@ members and other groups of S members in all, with F + S at most 16.
 
 In the worst split (F = 14, S = 2) the thirteen leading members hold about
 13 x 23.4 = 304 rounds. Once the lagging member is disabled, the discards
-get at least 16 slots in 18 cycles, so each leader discards a round at least
-every 18 x 13 / 16 = 14.6 cycles and gains one every 18. Its 23.4 held rounds
+get at least 16 slots in 18 cycles, so each leader discards a round every
+18 x 13 / 16 = 14.6 cycles on average and gains one every 18. Its 23.4 held rounds
 are gone after about 342 cycles, and it has stored about 19 new rounds
 meanwhile. With one group of sixteen (F = 16, S = 0) the fifteen leaders
 hold about 351 rounds and share every slot, so each discards a round every
-15 cycles, and its held rounds are gone after about 351 cycles. After
+15 cycles on average, and its held rounds are gone after about 351 cycles. After
 that, each member discards up to its next flagged round and waits for the
 others, as in any alignment. That wait depends on the skew between the
 members and is not part of this bound. The flush run drives the worst split

@@ -152,6 +152,8 @@ Flush run with the phase, frozen RTL and bench  make bench (flush,      BENCH FA
                                                 +flushskew)             overflows, 55 errors
 Flush run with the phase, change                make bench (flush)      BENCH PASS, 0 overflows
 Testbench, twelve runs                          make bench              12 passed
+Flush run on the synthesized netlist, four      the simulator, by hand  BENCH PASS, 0 overflows,
+states, no delays                                                       15 s
 Testbench with the RTL's assertions             make bench-assert       12 passed, 23 s
 Clock and reset simulations                     make function-sim       14 passed
 Sign-off bench                                  signoff --only bench    17 of 17 items
@@ -195,6 +197,7 @@ Worst scheduler endpoint in hi            -242.2 ps    -245.0 ps
 Worst grant endpoint in hi                -148.6 ps    -80.2 ps
 Worst path from a discard request in hi   -47.8 ps     +36.3 ps
 Worst discard endpoint in hi              +2.5 ps      +18.5 ps
+Worst ``member_discarding`` in hi         +46.8 ps     +18.5 ps
 Worst slack in lo                         -26.4 ps     -34.5 ps
 Endpoints below 0 in lo                   10           15
 Worst scheduler endpoint in lo            -15.2 ps     -18.0 ps
@@ -209,6 +212,15 @@ and the paths from the pending discards into the read grant are gone::
     change  Endpoint u_scheduler.engine_above[7]/D, slack -80.2029, from u_scheduler.priority_mask[7]/CLK
     frozen  Endpoint u_scheduler.priority_mask[5]/D, slack -47.8395, from u_scheduler.discard_request[0]/CLK
     change  Endpoint u_scheduler.discard_above[15]/D, slack 36.2892, from u_scheduler.discard_request[11]/CLK
+
+The worst discard endpoint of the frozen netlist was a ``discard_request``
+reached from a queue-head flag, now at +41.0 ps. The engines'
+``member_discarding`` lost 28 ps instead and is now the worst discard
+endpoint. Its worst path runs from a queue count through the discard count
+compare into ``discarding_next``, the same logic as before, with the discard
+grant as the select of that last step. On run 17 it had +47.2 ps at SS in
+hi, against +14.0 ps for the worst path of the layout and +53.5 ps for the
+worst grant endpoint.
 
 The worst scheduler endpoint is, in both netlists, an engine request reached
 from a queue-head flag of the deskew unit through a net of about 200 loads,
@@ -225,10 +237,14 @@ differently.
 Not run
 -------
 
-No layout has been run with the change, so the +14 ps of run 17 on the grant
-and engine paths is not re-checked on a layout. The flush run drives the
-phase at HI only, and the 16 + 0 split ran only in the probe copy. The bound
-covers the discards of the held rounds and the rounds after them. The wait
-of an aligned member for the rest of its group after a flush is bounded by
-the skew between members, as in any alignment, and is measured by the probe
-but not derived. The protocol models do not yet model the new order.
+No layout has been run with the change, so the slack of the scheduler's paths
+on a layout is not known. The sign-off gatesim was not run. Because the flush
+run now drives the phase, the final netlist of run 17, made from the frozen
+RTL, would fail it as the frozen RTL does, and the equivalence and netlist
+checks of run 17 no longer match the RTL. A new layout is needed before a
+full sign-off. The flush run drives the phase at HI only, and the 16 + 0
+split ran only in the probe copy. The bound covers the discards of the held
+rounds and the rounds after them. The wait of an aligned member for the rest
+of its group after a flush is bounded by the skew between members, as in any
+alignment, and is measured by the probe but not derived. The protocol models
+do not yet model the new order.
