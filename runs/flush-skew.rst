@@ -153,7 +153,8 @@ Flush run with the phase, frozen RTL and bench  make bench (flush,      BENCH FA
 Flush run with the phase, change                make bench (flush)      BENCH PASS, 0 overflows
 Testbench, twelve runs                          make bench              12 passed
 Flush run on the synthesized netlist, four      the simulator, by hand  BENCH PASS, 0 overflows,
-states, no delays                                                       15 s
+states, no delays                                                       15 s (12 s without the
+                                                                        phase)
 Testbench with the RTL's assertions             make bench-assert       12 passed, 23 s
 Clock and reset simulations                     make function-sim       14 passed
 Sign-off bench                                  signoff --only bench    17 of 17 items
