@@ -175,7 +175,13 @@ testbench, which is not kept, found it once in the flush run on the frozen
 RTL and in no run with the change. It needs an overflow in the cycle in which
 a discard frees a row of the bank that takes the next write, and the frozen
 flush run met it by the timing of its discards alone. No run aims at it, so a
-mutant of that item would now survive.
+mutant of that item would now survive. A second phase was tried in a copy of
+the testbench, which stopped instance 15 so that instance 14 overflowed while
+group 5 discarded, with no read in those cycles. In the simulator it reached
+the item. In the sign-off bench's simulator the discard of that cycle freed a
+row of the other bank and it did not, although every output matched. The
+phase was therefore not kept, and the bank of a discarded row can differ
+between the two simulators for reasons not found.
 
 Synthesis timing
 ----------------
