@@ -278,10 +278,53 @@ targets:
 targets-test:
 	$(PYTHON) tests/test_targets.py
 
+# Clock switching on the final netlist with the delays of the routed layout
+#
+# The SDF of each corner is written from the sign-off extraction, and the
+# probes of the clock network are taken from the netlist and from the clock
+# report of the same corner. The memories have a typical view only, which
+# stands in at both corners.
+SWITCH_DIR = build/switch
+SWITCH_NETLIST = $(if $(filter command line,$(origin NETLIST)),$(NETLIST),$(FLOW_RESULTS)/6_final.v)
+SWITCH_SPEF_DIR = $(firstword $(wildcard build/signoff/full/parasitics build/signoff/layout/parasitics) \
+  build/signoff/layout/parasitics)
+SPEF_SS ?= $(SWITCH_SPEF_DIR)/SS.spef
+SPEF_FF ?= $(SWITCH_SPEF_DIR)/FF.spef
+SWITCH_CLOCK_CSV_SS ?= $(CLOCK_DIR)/hi_slow.csv
+SWITCH_CLOCK_CSV_FF ?= $(CLOCK_DIR)/hi_fast.csv
+SWITCH_MACROS = fakeram_256x128 fakeram7_256x32 fakeregfile_32x46 fakeram7_64x256
+SWITCH_LIB_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+SWITCH_LIBS = $(foreach vt,RVT LVT SLVT,$(addprefix $(SWITCH_LIB_DIR)/asap7sc7p5t_,AO_$(vt)_$(1)_nldm_211120.lib.gz \
+  INVBUF_$(vt)_$(1)_nldm_220122.lib.gz OA_$(vt)_$(1)_nldm_211120.lib.gz SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz \
+  SEQ_$(vt)_$(1)_nldm_220123.lib)) $(foreach macro,$(SWITCH_MACROS),$(SWITCH_LIB_DIR)/$(macro).lib)
+SWITCH_FAULT_NAMES = enable_on stage_removed running_bypassed request_stuck enable_open enable_high
+
+$(SWITCH_DIR)/%/fxs.sdf: $(SWITCH_NETLIST) scripts/write_sdf.tcl sdc/fxs_common.sdc
+	@test -f "$(SPEF_$*)" || { echo "switch: no SPEF $(SPEF_$*) for $*, give SPEF_$*=..."; exit 1; }
+	@mkdir -p $(dir $@)
+	@echo "switch: SDF of $* from $(SWITCH_NETLIST) and $(SPEF_$*)"
+	@SDF_NETLIST=$(SWITCH_NETLIST) SDF_SPEF=$(SPEF_$*) SDF_OUT=$@.partial SDF_SDC=sdc/fxs_common.sdc \
+	  SDF_LIBS="$(call SWITCH_LIBS,$*)" \
+	  sta -no_init -no_splash -exit scripts/write_sdf.tcl > $(dir $@)sdf.log 2>&1 \
+	  && grep -q "^sdf: done" $(dir $@)sdf.log || { tail -n 20 $(dir $@)sdf.log; exit 1; }
+	@mv $@.partial $@
+
+$(SWITCH_DIR)/%/switch_probes.svh: $(SWITCH_NETLIST) scripts/switch_probes.py
+	@test -f "$(SWITCH_CLOCK_CSV_$*)" || { echo "switch: no clock report $(SWITCH_CLOCK_CSV_$*), make clock-report"; exit 1; }
+	@mkdir -p $(dir $@)
+	$(PYTHON) scripts/switch_probes.py --netlist $(SWITCH_NETLIST) --clock-csv $(SWITCH_CLOCK_CSV_$*) --out $@
+
+$(SWITCH_DIR)/faults/%.v: $(SWITCH_NETLIST) scripts/plant_switch_fault.py
+	@mkdir -p $(dir $@)
+	$(PYTHON) scripts/plant_switch_fault.py $(SWITCH_NETLIST) $* $@
+
+# The runs themselves, in the simulator's make include
+include tools/switch.mk
+
 # Sign-off of the level, rebuilt to GDS from the checkout
 # The project's scripts run whatever the command's verdict, so that an OPEN
 # or FAIL still gives their figures, and the target fails if any part fails.
-SIGNOFF_SCRIPTS = clock-report targets function-sim fourstate-final scan-final
+SIGNOFF_SCRIPTS = clock-report targets function-sim fourstate-final scan-final switch-sdf
 
 # The netlist simulations on the final netlist
 fourstate-final: $(FLOW_RESULTS)/6_final.v

@@ -283,6 +283,142 @@ messages.
      - an unknown run name
      - unknown run
 
+Switching on the routed netlist
+===============================
+
+The runs above simulate the RTL without delays, where ``core_clk`` copies the
+phases of its source clocks. A third testbench, ``fxs_switch_sdf_tb`` in
+``tb/``, switches the clocks of the final netlist with the delays of the
+routed layout, so that the phases are those that the clock unit, the tree and
+the registers see. It drives the ports alone and needs no reference model,
+because the block is drained at every switch.
+
+You run it with ``make switch-sdf``. For each corner it writes an SDF of the
+netlist with the sign-off extraction (``scripts/write_sdf.tcl``, in OpenSTA,
+with the port drive of the constraints and without their derates), takes the
+probes from the netlist and from the clock report of that corner
+(``scripts/switch_probes.py``), and runs the whole sweep. The slow corner
+takes the late delays of its SDF and the fast corner the early ones. By
+default it reads the flow's ``6_final.v``, the SPEF of the last sign-off run
+under ``build/signoff`` and the clock report of ``make clock-report``. You
+take another layout with ``NETLIST=``, ``SPEF_SS=`` and ``SPEF_FF=``. The logs
+are ``build/switch/SS/switch.log`` and ``build/switch/FF/switch.log``, and
+every switch of both corners is one line of ``build/switch/switch.csv``, with
+a summary table on the terminal. A corner passes only if the simulator exits
+0, its SDF report line shows every cell matched and no parse error, the log
+holds ``SWITCH PASS``, and each of the six switches appears once per offset.
+Both corners take about two minutes on one thread, after about a minute and
+a half for each SDF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Probe
+     - Pin
+   * - core_clk
+     - Output of the NAND2 of the test mux, the output of the clock unit.
+   * - root
+     - Output of the first buffer of the tree.
+   * - nearest, farthest
+     - The register or macro clock pins with the earliest and latest
+       arrival in the clock report, among the sinks without a clock gate.
+   * - nearest_gated, farthest_gated
+     - The same among the sinks behind a clock gate. They show phases only
+       while their gate is open, which in this idle block is seldom.
+
+After a power-up in hi, the testbench goes through 32 offsets. At each it
+switches hi to lo, lo into shift and back to lo, lo to hi, and hi into shift
+and back to hi. Before each switch out of a rate it reads STATUS of instance
+0 until bit 11 (drained) is set, as the specification requires before
+``rate_sel`` changes, and refuses the switch after four reads. Each STATUS
+read must be answered within 24 cycles with the command echoed and status 0,
+which also shows that the block runs on the new clock. In shift it raises
+``scan_en`` for four ``scan_clk`` cycles and resets the block for 40 ns in
+test mode before it leaves shift.
+
+Before each switch the new clock is moved so that its rising edge lags a
+rising edge of the old clock by k/32 of the faster clock's period, for k from
+0 to 31, and the request follows that edge of the old clock by
+((5k mod 32) + 0.5)/32 of its period. The offsets therefore cover one whole
+cycle of ``clk_hi`` against ``clk_lo`` and of the rate clock against
+``scan_clk``. The clocks run at 709.2, 943.4 and 5000 ps with a 50% duty
+cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Checker
+     - What it checks
+   * - phase
+     - Every high and low phase at every probe is 350 ps or longer, from the
+       end of the power-up reset.
+   * - unknown clock
+     - ``core_clk`` and the root are never unknown from 2 ns into the
+       power-up reset, and the sinks never from 20 cycles after it. A gated
+       sink is not checked in test mode (see below).
+   * - clock source
+     - Every rising edge at ``core_clk`` comes through the gate of the
+       selected clock, or during a switch through that of the old or new
+       clock.
+   * - switch time
+     - From the select change to the first edge at ``core_clk`` after the
+       first pulse of the new side's gate, at most eight cycles of the
+       slower clock.
+   * - synchronizer
+     - The new side's gate opens no earlier than the third rising edge at
+       its synchronizer after the old side's running flag falls.
+   * - drained
+     - STATUS bit 11 reads 1 before each switch out of a rate.
+   * - response
+     - Each STATUS read is answered, with its command echoed and status 0.
+
+``make switch-sdf-inject`` runs the slow corner on copies of the netlist with
+one fault planted by ``scripts/plant_switch_fault.py``, and once on the
+unchanged netlist with ``+inject=enabled``, which enables an instance before
+the first switch. A case passes when its run fails with the message of its
+checker.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 50 28
+
+   * - Case
+     - Fault
+     - Checker that fails
+   * - enable_on
+     - The clk_lo enable synchronizer resets to 1.
+     - clock source
+   * - stage_removed
+     - The clk_lo enable synchronizer loses its first stage.
+     - synchronizer
+   * - running_bypassed
+     - The clk_lo side requests its clock on the clk_hi enable instead of the
+       clk_hi running flag.
+     - synchronizer
+   * - enable_high
+     - The clk_lo gate enable is tied high.
+     - phase at core_clk
+   * - request_stuck
+     - The clk_lo request is tied low.
+     - switch time
+   * - enable_open
+     - The clk_hi gate enable is left unconnected.
+     - unknown clock at core_clk
+   * - enabled
+     - Instance 3 is enabled before the first switch.
+     - drained
+
+The figures of each run are in the run record *Clock switching with layout
+delays*. Note these limits of the method. Timing checks are off, so a
+synchronizer that samples a changing request takes the value that the event
+order gives, and metastability is not modelled. The memories have typical
+views only, so the delays at a macro clock pin are estimates. The gate of a
+gated sink takes its enable from capture data after shift, which is partly
+unknown in four states until the reset in test mode, so that sink can show an
+unknown clock there.
+
 Assertions of the RTL
 =====================
 
