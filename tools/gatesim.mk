@@ -99,3 +99,23 @@ scan-capture-inject:
 	@grep -q "^CAPTURE FAIL" $(CAPTURE_FAULT_LOG) && grep -q "capture: chain .* expected" $(CAPTURE_FAULT_LOG) \
 	  || { tail -n 5 $(GATESIM_DIR)/capture_inject.log; echo "inject: FAIL, the run failed without a mismatch"; exit 1; }
 	@echo "inject: caught, $$(grep -E '^capture: [0-9]+ chains,' $(CAPTURE_FAULT_LOG) | cut -d, -f4)"
+
+# Switching activity of one testbench run on the netlist, dumped as VCD for
+# the power analysis. The run passes only as a testbench run does.
+ACTIVITY_RUN ?= +test=workload
+ACTIVITY_VCD ?= $(GATESIM_DIR)/activity.vcd
+ACTIVITY_LOG = $(basename $(ACTIVITY_VCD)).log
+ACTIVITY_BENCH = $(sort $(wildcard model/*.sv)) tb/fxs_tb_pkg.sv tb/fxs_tb.sv
+
+.PHONY: activity-sim
+activity-sim: $(CELL_MODELS)
+	@test -f $(NETLIST) || { echo "activity: no netlist $(NETLIST), give NETLIST=..."; exit 1; }
+	@mkdir -p $(dir $(ACTIVITY_VCD))
+	@rm -f $(ACTIVITY_VCD)
+	@echo "activity: $(ACTIVITY_RUN) on $(NETLIST), log in $(ACTIVITY_LOG)"
+	@$(POPPY) sim --top fxs_tb --seed $(SIM_SEED) --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) \
+	  -nospecify --timescale 1ns/1ps -vcd $(ACTIVITY_VCD) \
+	  $(CELL_MODELS) $(MACRO_MODELS) $(NETLIST) $(ACTIVITY_BENCH) $(ACTIVITY_RUN) > $(ACTIVITY_LOG) 2>&1 \
+	  && grep -q "BENCH PASS" $(ACTIVITY_LOG) && ! grep -q "BENCH FAIL" $(ACTIVITY_LOG) && test -s $(ACTIVITY_VCD) \
+	  || { tail -n 20 $(ACTIVITY_LOG); echo "activity: FAIL $(ACTIVITY_RUN) on $(NETLIST)"; exit 1; }
+	@grep -E "^FIGURE" $(ACTIVITY_LOG)
