@@ -164,7 +164,7 @@ ci: script-tests function-sim bench-assert bench-assert-inject signoff-function 
 	$(MAKE) equiv EQUIV_NETLIST=$(FLOW_RESULTS)/6_final.v
 
 # The project's checks on their own good and bad inputs
-script-tests: check-floorplan-test check-views-test targets-test
+script-tests: check-floorplan-test check-views-test check-liberty-test targets-test
 
 # Protocol models, by their own make fragment where there is one
 ifeq ($(wildcard murphi/model.mk),)
@@ -198,12 +198,13 @@ FORCE:
 # clock-to-output.
 VIEWS = $(BUILD)/views
 VIEW_LAYOUT = $(FLOW_RESULTS)
-VIEW_CORNERS = SS FF
+VIEW_CORNERS = SS TT FF
 VIEW_MODES = hi lo shift
 VIEW_SPEFS = $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/fxs_top_$(corner).spef)
 VIEW_LIBS = $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/fxs_top_$(mode)_$(corner).lib))
 VIEW_SDCS = $(addprefix $(VIEWS)/,$(MODE_SDCS) sdc/fxs_common.sdc)
-VIEW_FILES = $(VIEWS)/fxs_top.gds $(VIEWS)/fxs_top.lef $(VIEWS)/fxs_top_pins.csv $(VIEW_SPEFS) $(VIEW_LIBS) $(VIEW_SDCS)
+VIEW_FILES = $(VIEWS)/fxs_top.gds $(VIEWS)/fxs_top.lef $(VIEWS)/fxs_top_pins.csv $(VIEW_SPEFS) $(VIEW_LIBS) \
+  $(addsuffix .gz,$(VIEW_LIBS)) $(VIEW_SDCS)
 VIEW_RUN = VIEW_ODB=$(VIEW_LAYOUT)/6_final.odb VIEW_DIR=$(VIEWS) \
   $(ROUTER_EXE) -exit -no_init -threads $(THREADS) scripts/views.tcl
 
@@ -237,11 +238,82 @@ $(VIEW_LIBS): $(VIEWS)/fxs_top_%.lib: $(VIEW_SPEFS) $(MODE_SDCS) sdc/fxs_common.
 
 $(VIEWS)/sdc/%.sdc: sdc/%.sdc
 	mkdir -p $(dir $@)
-	cp $< $@
+	{ echo "# Copied by make views from $<"; cat $<; } > $@
+
+# Compress each timing model without a name or time stamp, so that the same
+# model always gives the same file
+$(VIEWS)/%.lib.gz: $(VIEWS)/%.lib
+	gzip -n -9 -c $< > $@
+
+# Copy the abstract, the constraints and the timing models into views/, where
+# they are committed. Sign-off compares them with those just built.
+.PHONY: update-views
+update-views: views
+	mkdir -p views/sdc
+	cp $(VIEWS)/fxs_top.lef views/
+	cp $(VIEW_SDCS) views/sdc/
+	cp $(addsuffix .gz,$(VIEW_LIBS)) views/
 
 # The view check on its own good and bad views
 check-views-test:
 	$(PYTHON) tests/test_check_views.py
+
+# Timing models against the block's own timing
+#
+# A sample of each model's arcs is timed on the final layout with the same
+# parasitics and constraints, in one router session for each mode and corner.
+LIBERTY_DIR = $(BUILD)/liberty
+LIBERTY_CORNERS = SS FF
+
+.PHONY: check-liberty check-liberty-test
+check-liberty: $(VIEW_LIBS)
+	mkdir -p $(LIBERTY_DIR)
+	@status=0; \
+	for mode in $(VIEW_MODES); do \
+	  for corner in $(LIBERTY_CORNERS); do \
+	    name=$${mode}_$${corner}; \
+	    rm -f $(LIBERTY_DIR)/$$name.tsv; \
+	    $(PYTHON) scripts/check_liberty.py sample --lib $(VIEWS)/fxs_top_$$name.lib --mode $$mode \
+	      --arcs $(LIBERTY_DIR)/$$name.arcs || { status=1; continue; }; \
+	    LIBERTY_CORNER=$$corner LIBERTY_ODB=$(VIEW_LAYOUT)/6_final.odb LIBERTY_SPEF=$(VIEWS)/fxs_top_$$corner.spef \
+	      LIBERTY_SDC=sdc/fxs_$$mode.sdc LIBERTY_ARCS=$(LIBERTY_DIR)/$$name.arcs LIBERTY_OUT=$(LIBERTY_DIR)/$$name.tsv \
+	      $(ROUTER_EXE) -exit -no_init -threads $(THREADS) scripts/liberty_sta.tcl > $(LIBERTY_DIR)/$$name.log 2>&1 \
+	      || { tail -n 20 $(LIBERTY_DIR)/$$name.log; echo "check_liberty: timing of $$name failed"; status=1; continue; }; \
+	    $(PYTHON) scripts/check_liberty.py compare --lib $(VIEWS)/fxs_top_$$name.lib --mode $$mode \
+	      --arcs $(LIBERTY_DIR)/$$name.arcs --timing $(LIBERTY_DIR)/$$name.tsv || status=1; \
+	  done; \
+	done; \
+	exit $$status
+
+# The model check on its own good and bad inputs
+check-liberty-test:
+	$(PYTHON) tests/test_check_liberty.py
+
+# Power of the final layout in hi and lo
+#
+# Three runs are simulated on the final netlist: the workload in hi as the
+# sign-off command runs it, and the linecard load in lo and in hi. Each run's
+# activity is read into the router with the typical corner's parasitics.
+POWER_DIR = $(BUILD)/power
+POWER_RUNS = workload_hi linecard_lo linecard_hi
+POWER_ARGS_workload_hi = +test=workload
+POWER_ARGS_linecard_lo = +test=workload +linecard
+POWER_ARGS_linecard_hi = +test=workload +linecard +linecard_rate=hi
+
+.PHONY: power
+power: $(foreach run,$(POWER_RUNS),$(POWER_DIR)/$(run).txt)
+	@grep -h -E "^power:|^Total|^Sequential|^Combinational|^Clock|^Macro" $^
+
+$(POWER_DIR)/%.vcd: $(FLOW_RESULTS)/6_final.v tb/fxs_tb.sv
+	$(MAKE) --no-print-directory activity-sim NETLIST=$< ACTIVITY_RUN="$(POWER_ARGS_$*)" ACTIVITY_VCD=$@
+
+$(POWER_DIR)/%.txt: $(POWER_DIR)/%.vcd $(VIEWS)/fxs_top_TT.spef scripts/power.tcl
+	POWER_MODE=$(lastword $(subst _, ,$*)) POWER_CORNER=TT POWER_ODB=$(FLOW_RESULTS)/6_final.odb \
+	  POWER_SPEF=$(VIEWS)/fxs_top_TT.spef POWER_SDC=sdc/fxs_$(lastword $(subst _, ,$*)).sdc \
+	  POWER_VCD=$< POWER_SCOPE=fxs_tb/dut \
+	  $(ROUTER_EXE) -exit -no_init -threads $(THREADS) scripts/power.tcl > $(POWER_DIR)/$*_power.log 2>&1 \
+	  || { tail -n 20 $(POWER_DIR)/$*_power.log; exit 1; }
+	mv $(POWER_DIR)/$*_power.log $@
 
 # Project measurements of the final layout
 #
@@ -335,7 +407,7 @@ scan-final: $(FLOW_RESULTS)/6_final.v
 	$(MAKE) --no-print-directory scan-capture NETLIST=$<
 	$(MAKE) --no-print-directory scan-capture-inject NETLIST=$<
 signoff:
-	$(MAKE) --no-print-directory final
+	$(MAKE) --no-print-directory final views
 	status=0; \
 	signoff run signoff/fxs.toml --out build/signoff/full || status=1; \
 	for script in $(SIGNOFF_SCRIPTS); do \

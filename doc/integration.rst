@@ -978,9 +978,9 @@ Hand-off views
 ``build/fxs/views/`` and then checks them with ``scripts/check_views.py``.
 The check fails when a view is missing or empty, names a cell other than
 ``fxs_top``, or has ports or directions other than those of the netlist, and
-when a fast-corner model has no less insertion than the slow one. The views
+when a faster corner's model has no less insertion than the SS one. The views
 of run 17 were written from its final layout, and their check passed on all
-20 items.
+24 items.
 
 .. list-table::
    :header-rows: 1
@@ -996,29 +996,100 @@ of run 17 were written from its final layout, and their check passed on all
    * - ``fxs_top.v``, ``fxs_top_pg.v``
      - The netlist of the final layout, without and with the supply
        connections.
-   * - ``fxs_top_SS.spef``, ``fxs_top_FF.spef``
-     - The parasitics of the final layout, extracted with the platform's
-       rules.
-   * - ``fxs_top_MODE_CORNER.lib``
+   * - ``fxs_top_CORNER.spef``
+     - The parasitics of the final layout at ``SS``, ``TT`` and ``FF``,
+       extracted with the platform's rules.
+   * - ``fxs_top_MODE_CORNER.lib``, ``.lib.gz``
      - The timing model of each mode (``hi``, ``lo``, ``shift``) at each
-       corner (``SS``, 0.63 V and 100 C, and ``FF``, 0.77 V and 0 C).
+       corner (``SS``, 0.63 V and 100 C, ``TT``, 0.70 V and 25 C, and
+       ``FF``, 0.77 V and 0 C), plain and compressed.
    * - ``sdc/fxs_MODE.sdc``, ``sdc/fxs_common.sdc``
      - The constraints of each mode, as committed.
    * - ``fxs_top_pins.csv``
      - Every signal pin with its direction, edge, layer and center.
 
+The abstract, the constraints and the compressed timing models are also
+committed in ``views/``, each with a first line that names its generator.
+``make update-views`` copies them there from a new build, and the sign-off
+command's rebuilt check compares the committed files with those just built.
+The timing models are committed compressed because each is about 7.5 MB as
+text. The compression leaves out name and time, so the same model always
+gives the same file, and the check compares them byte for byte. The GDS,
+netlists and SPEF files are not committed. ``make views`` rebuilds them from
+the final layout.
+
+.. list-table:: Views of run 17
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - File
+     - Size
+     - Committed
+   * - ``fxs_top.lef``
+     - 0.45 MB
+     - yes
+   * - ``fxs_top_MODE_CORNER.lib.gz`` (9 files)
+     - 1.6 to 1.7 MB each
+     - yes
+   * - ``fxs_top_MODE_CORNER.lib`` (9 files)
+     - 7.4 to 7.6 MB each
+     - no, compressed instead
+   * - ``sdc/*.sdc`` (4 files)
+     - 2 kB each
+     - yes
+   * - ``fxs_top.gds``
+     - 170 MB
+     - no
+   * - ``fxs_top.v``, ``fxs_top_pg.v``
+     - 23 MB, 30 MB
+     - no
+   * - ``fxs_top_CORNER.spef`` (3 files)
+     - 182 MB each
+     - no
+
 Each timing model is written in a session of its own, with one corner
 loaded, from the extracted parasitics and the mode's constraints read without
-their input driver. The models include the derates of the constraints. The
-memories have a typical view only, so their share of every figure is an
-estimate. The model writer leaves out path exceptions given with ``-to`` or
-``-through``, so on the paths into the clock mux synchronizers a model can be
-tighter than sign-off.
+their input driver. The memories have a typical view only, so their share of
+every figure is an estimate. The model writer leaves out path exceptions
+given with ``-to`` or ``-through``, so on the paths into the clock mux
+synchronizers a model can be tighter than sign-off.
 
-The platform's extraction rules hold a single model, so both SPEF files carry
-the same resistance and capacitance, and the corners differ only in their
-cell delays. Sign-off extracts its own parasitics, with the maximum at SS and
-the minimum at FF.
+The setup and hold constraints of a model include the block's derates but
+not its clock uncertainty, which the top adds. The clock-to-output delays and
+the clock tree arcs (``max_clock_tree_path``, ``min_clock_tree_path``) are
+written without derates, because the top's own cell derates scale them there.
+A top that times the block without derates therefore sees its outputs and its
+insertion 5% early on late paths and 5% late on early paths.
+
+``make check-liberty`` holds a sample of each model at SS and FF to the
+block's own timing of the final layout, with the same parasitics and
+constraints, in one router session for each mode and corner. It takes the
+setup and hold constraints of six inputs, the late and early clock-to-output
+delays of six outputs, spread over each edge, and the clock tree arcs of the
+mode's clock, both edges of each. Each is compared at a clock and data slew
+of 20 ps and an output load of the pin's own capacitance, a point of the
+model's tables, and must lie within 1 ps. The check fails on a missing file,
+arc or table, and on a line of the timing figures that it cannot read.
+``tests/test_check_liberty.py`` shows it failing on eleven damaged inputs.
+
+.. list-table:: Timing models against the block's timing, run 17
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Models
+     - Arcs
+     - Largest difference
+   * - hi, lo and shift at SS
+     - 52 each
+     - 0.78 ps (setup of ``in_data[270]``)
+   * - hi, lo and shift at FF
+     - 52 each
+     - 0.79 ps
+
+The platform's extraction rules hold a single model, so the three SPEF files
+carry the same resistance and capacitance, and the corners differ only in
+their cell delays. Sign-off extracts its own parasitics, with the maximum at
+SS and the minimum at FF.
 
 The mode constraints are read from the folder that holds ``sdc/``, because
 they source ``sdc/fxs_common.sdc`` by that path. They also source the SDC

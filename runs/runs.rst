@@ -91,3 +91,4 @@ Records of the runs that decided something:
 - *Clock tree rounds*
 - *Setup repair at placement*
 - *Sign-off of run 14*
+- *Power in hi and lo*

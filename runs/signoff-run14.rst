@@ -56,5 +56,9 @@ The clock targets that the command does not measure are in *Requena-FXS
 layout measurements*. Skew, insertion delay and the low phase of core_clk in
 hi miss at SS, and stand in ``signoff/pending``.
 
-The memories take 235.7 mW of the 323.7 mW (the locked macro powers, each
-memory accessed every cycle); the cells' clock power is 23.1 mW.
+The memories take 235.7 mW of the 323.7 mW. Of that, 114.0 mW are the locked
+macro powers, which the power check adds to each memory as if it were
+accessed every cycle, and 121.7 mW come from the memories' typical-only
+Liberty models, which charge energy on every clock edge whether a memory is
+accessed or not (117.5 mW internal, 3.5 mW leakage and 0.7 mW switching, from
+the check's ``power/instances.tsv``). The cells' clock power is 23.1 mW.

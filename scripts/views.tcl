@@ -4,6 +4,21 @@ set platform $::env(FLOW_HOME)/platforms/asap7
 set views $::env(VIEW_DIR)
 set step $::env(VIEW_STEP)
 
+# Put the generator's name on the first line of a written view, in place of
+# the writer's own version line
+proc mark_generator {path opening {closing ""}} {
+  set stream [open $path r]
+  set body [read $stream]
+  close $stream
+  if {[regexp {^\S+ generated-by:[^\n]*\n} $body line]} {
+    set body [string range $body [string length $line] end]
+  }
+  set stream [open $path w]
+  puts $stream [string trimright "$opening Written by make views (scripts/views.tcl) from the final layout $closing"]
+  puts -nonewline $stream $body
+  close $stream
+}
+
 # Read one corner of every Vt flavour and the macros
 if {$step ne "layout"} {
   set corner $::env(VIEW_CORNER)
@@ -27,6 +42,7 @@ switch $step {
   layout {
     # Write the abstract and the netlist with and without supplies
     write_abstract_lef -bloat_occupied_layers $views/fxs_top.lef
+    mark_generator $views/fxs_top.lef #
     write_verilog $views/fxs_top.v
     write_verilog -include_pwr_gnd $views/fxs_top_pg.v
     puts "views: abstract and netlists written to $views"
@@ -60,6 +76,7 @@ switch $step {
     report_worst_slack -min
 
     write_timing_model -library_name fxs_top_${mode}_$corner -cell_name fxs_top $views/fxs_top_${mode}_$corner.lib
+    mark_generator $views/fxs_top_${mode}_$corner.lib "/*" "*/"
     puts "views: timing model of mode $mode at corner $corner written"
   }
 

@@ -81,3 +81,17 @@ says = "function: FAIL"
 patch = "tests/faults/sync_stage_removed.patch"
 build = "make synth-def THREADS=3 && cp build/fxs/synth/fxs_top.def build/fxs/flow/results/asap7/fxs_top/base/6_final.def"
 fails = "crossings:synchroniser/u_clock.u_rate_mux.running_a"
+
+# Hand-off views committed under views/ by make update-views. The timing
+# models are compressed and compared byte for byte, because each is 7.5 MB.
+[[rebuilt]]
+committed = "views/fxs_top.lef"
+built = "build/fxs/views/fxs_top.lef"
+
+[[rebuilt]]
+committed = "views/sdc/*.sdc"
+built = "build/fxs/views/sdc/*.sdc"
+
+[[rebuilt]]
+committed = "views/*.lib.gz"
+built = "build/fxs/views/*.lib.gz"

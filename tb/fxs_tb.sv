@@ -2058,10 +2058,22 @@ module fxs_tb;
   endtask
 
   // Test: saturated workload for throughput and power
+  // With +linecard the run serves the linecard load instead: twelve instances
+  // in groups 0 and 3 at line rate, on clk_lo unless +linecard_rate=hi. Each
+  // instance gets two slots of a 27-cycle period on clk_lo, 1.571 G blocks/s
+  // against the 1.5625 of 100G, or of a 36-cycle period on clk_hi, 1.567.
   task automatic test_workload();
     int group_of[INSTANCES] = '{0, 0, 0, 0, 0, 0, 0, 0, 3, 3, 3, 3, 6, 6, 9, 12};
     int phy_of[INSTANCES] = '{8, 3, 5, 1, 7, 2, 6, 4, 2, 4, 1, 3, 9, 8, 1, 1};
     int order[$] = '{0, 8, 12, 1, 9, 14, 2, 10, 13, 3, 11, 15, 4, 5, 6, 7};
+    int linecard_order_lo[$] = '{0, 8, 1, 9, 2, 10, 3, 11, 4, -1, 5, 6, 7, 0, 8, 1, 9, 2, -1, 10, 3, 11, 4, 5,
+                                 6, 7, -1};
+    int linecard_order_hi[$] = '{0, 8, 1, -1, 9, 2, 10, -1, 3, 11, 4, -1, 5, 6, 7, -1, 0, 8, 1, -1, 9, 2, 10, -1,
+                                 3, 11, 4, -1, 5, 6, 7, -1, -1, -1, -1, -1};
+    int groups[$] = '{0, 3, 6, 9, 12};
+    bit linecard = $test$plusargs("linecard");
+    string linecard_rate = "lo";
+    int used = linecard ? 12 : INSTANCES;
     int counted;
     int data_counted;
     int out_in_window[INSTANCES];
@@ -2072,9 +2084,20 @@ module fxs_tb;
     real figure;
     logic [31:0] value;
     start_run();
-    for (int i = 0; i < 16; i++) configure(i, group_of[i], phy_of[i], 20'h3A000 + group_of[i]);
+    if (linecard) begin
+      void'($value$plusargs("linecard_rate=%s", linecard_rate));
+      if (linecard_rate == "hi") begin
+        order = linecard_order_hi;
+      end else begin
+        switch_clock(1);
+        order = linecard_order_lo;
+      end
+      progress($sformatf("linecard load of twelve instances on %s", clock_name(mode)));
+      groups = '{0, 3};
+    end
+    for (int i = 0; i < used; i++) configure(i, group_of[i], phy_of[i], 20'h3A000 + group_of[i]);
     settle();
-    for (int i = 0; i < 16; i++) begin
+    for (int i = 0; i < used; i++) begin
       open_stream(i, 2, 20'h3A000 + group_of[i], phy_of[i]);
       streams[i].plan(2, PLAN_SPACING, 24);
     end
@@ -2082,7 +2105,7 @@ module fxs_tb;
     start_later(10, 8, 3);
     set_period(order, 0);
     traffic_on = 1;
-    wait_until_aligned('{0, 3, 6, 9, 12});
+    wait_until_aligned(groups);
     while (streams[5].frame < 3) cycles(16);
     cycles(400);
     while (slot != 0) cycles(1);
@@ -2095,7 +2118,7 @@ module fxs_tb;
     progress($sformatf("window of %0d cycles opens", WINDOW_CYCLES));
     cycles(WINDOW_CYCLES / 2);
     while (slot != 0) cycles(1);
-    for (int i = 0; i < 16; i++) void'(read_register(order[i], REG_STATUS));
+    for (int i = 0; i < used; i++) void'(read_register(linecard ? i : order[i], REG_STATUS));
     while (cycle < window_end) cycles(1);
     for (int i = 0; i < INSTANCES; i++) stored_in_window[i] = model.stored_by[i] - stored_at[i];
     expect_true(model.rounds_discarded == discarded_before, "no round discarded in the window");
@@ -2122,11 +2145,16 @@ module fxs_tb;
                         stored_in_window[i] - out_in_window[i]));
     end
     counted = data_counted + window_overhead + window_commands;
-    window_ns = WINDOW_CYCLES * period_hi;
+    window_ns = WINDOW_CYCLES * period_of(mode);
     figure = 20.0 * counted / window_ns;
     progress($sformatf("window: %0d data, %0d overhead and %0d configuration beats counted of %0d cycles",
                        data_counted, window_overhead, window_commands, WINDOW_CYCLES));
-    $display("FIGURE throughput_gblocks_s %0.3f", figure);
+    if (linecard) begin
+      expect_true(figure >= 18.75, "the linecard load is carried at line rate");
+      $display("FIGURE linecard_gblocks_s %0.3f", figure);
+    end else begin
+      $display("FIGURE throughput_gblocks_s %0.3f", figure);
+    end
   endtask
 
   // Run selection and end

@@ -1,0 +1,70 @@
+Power in hi and lo
+==================
+
+The block's power was measured on run 17, from the final netlist with its
+extracted parasitics at the typical corner (TT, 0.70 V and 25 C) and the
+switching activity of a testbench run simulated on that netlist. The
+memories have typical-only views and no power of their own beyond what their
+Liberty models state, so every figure here is an estimate.
+
+Hi at full load
+---------------
+
+The sign-off figure is the power check of the sign-off command on run 17::
+
+    signoff run signoff/fxs.toml --only power --out OUT
+
+It takes the activity of the workload run (``+test=workload``, sixteen
+instances at 28.2 G blocks/s on clk_hi), simulated on the final netlist over
+its whole 9,552 ns, with every pin annotated::
+
+    pass annotated: 100 % (at least 95), of 489747 pins
+    pass total: 325.7 mW on the run test=workload, mode hi, corner TT
+
+The memories' share holds two parts. The power check adds the locked macro
+powers (114.0 mW, each memory accessed every cycle at 1.41 GHz), and the
+memories' own Liberty models add 121.5 mW, because they charge about
+1.35 pJ on each clock edge whether a memory is accessed or not.
+
+How the power check chooses its run and mode
+--------------------------------------------
+
+The sign-off command measures one mode. Its ``[power]`` table names the mode
+(``hi``, locked with the limits) and may name the run, which defaults to the
+run called ``workload``. The run must drive the clock with the most
+registers at the mode's period within 1%, so a run on clk_lo cannot stand in
+for hi, and the locked table cannot name a second mode. Lo is therefore
+measured by ``make power``, which simulates a run on the final netlist,
+dumps it as VCD, and reads it into the router with ``read_vcd -nets`` and
+``report_power``. ``scripts/power.tcl`` fails when fewer than 95% of the pins
+get an activity.
+
+The linecard load
+-----------------
+
+No testbench run drove twelve instances at line rate on clk_lo. The workload
+run now does so with ``+linecard``: it switches core_clk to clk_lo, opens
+twelve instances in groups 0 and 3, and gives each two slots of a 27-cycle
+period, 18.857 G blocks/s in all against the 18.75 of twelve 100G instances.
+With ``+linecard_rate=hi`` it offers the same load on clk_hi, two slots of a
+36-cycle period each, 18.819 G blocks/s. Both pass, on the RTL and on the
+final netlist, with no round discarded or refused in the 8,000-cycle window
+and the backlog of every instance steady. The plain workload run is
+unchanged, so the sign-off figure and the throughput of 28.209 G blocks/s
+stay as they were.
+
+Results
+-------
+
+FIGURES
+
+What was not measured
+---------------------
+
+- Glitch power. The simulations carry no cell delays.
+- The memories' access power at their own rate. The locked figures assume an
+  access every cycle at 1.41 GHz, and the Liberty models charge every clock
+  edge, so the memory share is high in every mode.
+- A window. Each figure is the average over its whole run, reset and
+  configuration included, as the sign-off command takes it.
+- Lo at SS or FF. Every figure is at TT, the sign-off command's corner.
