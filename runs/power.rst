@@ -56,7 +56,17 @@ stay as they were.
 Results
 -------
 
-FIGURES
+All figures are in mW at TT. Logic is the sequential and combinational
+cells together. Memories are the memories' own Liberty power. For the
+sign-off figure it also includes the locked macro powers (114.0 mW), which
+the power check adds and ``make power`` does not.
+
+======================== ============ ======== ======== ======== ======== ========
+Run                      Command      Total    Clock    Memories Logic    Leakage
+======================== ============ ======== ======== ======== ======== ========
+workload, hi             sign-off     325.7    23.4     235.5    66.7     3.70
+linecard, lo             make power   156.9    17.2     92.4     47.2     3.71
+======================== ============ ======== ======== ======== ======== ========
 
 What was not measured
 ---------------------
