@@ -913,8 +913,9 @@ section Sizes and margins).
 Power
 -----
 
-The table gives the power of the block for the chip's budget, in each mode
-where it has been measured.
+The table gives the power of the block for the chip's budget at TT. Every
+figure rests on the typical-only memory models, so each is an estimate.
+*Power in hi and lo* records the shares of clock, memories and logic.
 
 .. list-table::
    :header-rows: 1
@@ -926,22 +927,23 @@ where it has been measured.
      - Source
    * - hi
      - Every memory accessed every cycle, at the locked macro powers
-     - 323.7 mW (estimate), of which 235.7 mW in the memories and 23.1 mW
-       of clock power in the cells
-     - Sign-off power check, run 14 (*Sign-off of run 14*)
+     - 325.7 mW, of which 235.5 mW in the memories
+     - Sign-off power check, run 17
+   * - hi
+     - Linecard load, twelve instances at line rate
+     - 309.8 mW with the locked macro powers
+     - ``make power``, run 17
    * - lo
-     - Every memory accessed every cycle
-     - not measured
-     -
+     - Linecard load, twelve instances at line rate
+     - 242.6 mW with the locked macro powers scaled to clk_lo
+     - ``make power``, run 17
    * - shift
      - Shift at 200 MHz
      - not measured
      -
 
-The memory share rests on the locked macro powers and the typical-only
-memory views, so the figure is an estimate. The power check has not been run
-on run 17, and no figure is yet measured in lo, where the block runs to save
-power, or in shift.
+On the linecard load lo saves 67.2 mW (22%) against hi, most of it in the
+memories.
 
 What the chip provides
 ======================

@@ -37,7 +37,10 @@ for hi, and the locked table cannot name a second mode. Lo is therefore
 measured by ``make power``, which simulates a run on the final netlist,
 dumps it as VCD, and reads it into the router with ``read_vcd -nets`` and
 ``report_power``. ``scripts/power.tcl`` fails when fewer than 95% of the pins
-get an activity.
+get an activity. Every pin got one in each run here (492,603 pins). The
+simulator's SAIF output names only the nets of the top, which ``read_saif``
+matched to 9,475 pins, so the VCD is used instead. Each dump is 9 to 10 GB,
+takes about ten minutes to write and seventeen to read.
 
 The linecard load
 -----------------
@@ -65,8 +68,15 @@ the power check adds and ``make power`` does not.
 Run                      Command      Total    Clock    Memories Logic    Leakage
 ======================== ============ ======== ======== ======== ======== ========
 workload, hi             sign-off     325.7    23.4     235.5    66.7     3.70
+workload, hi             make power   212.8    23.9     121.6    67.3     3.70
 linecard, lo             make power   156.9    17.2     92.4     47.2     3.71
 ======================== ============ ======== ======== ======== ======== ========
+
+Without the locked macro powers the sign-off figure is 211.7 mW, and
+``make power`` gives 212.8 mW on the same run, 0.5% more. The two differ in
+their parasitics, because the sign-off command extracts its own.
+
+SAVING
 
 What was not measured
 ---------------------
