@@ -69,6 +69,7 @@ Run                      Command      Total    Clock    Memories Logic    Leakag
 ======================== ============ ======== ======== ======== ======== ========
 workload, hi             sign-off     325.7    23.4     235.5    66.7     3.70
 workload, hi             make power   212.8    23.9     121.6    67.3     3.70
+linecard, hi             make power   195.8    20.3     121.5    53.9     3.71
 linecard, lo             make power   156.9    17.2     92.4     47.2     3.71
 ======================== ============ ======== ======== ======== ======== ========
 
@@ -76,7 +77,25 @@ Without the locked macro powers the sign-off figure is 211.7 mW, and
 ``make power`` gives 212.8 mW on the same run, 0.5% more. The two differ in
 their parasitics, because the sign-off command extracts its own.
 
-SAVING
+On the linecard load, lo saves 38.9 mW of the 195.8 mW that hi draws, 20%.
+Most of it, 29.1 mW, is in the memories, whose models charge every clock
+edge. The clock tree saves 3.1 mW and the logic 6.7 mW, less than the ratio
+of the clocks, because the logic moves the same blocks in both. If the locked
+macro powers are added as the sign-off command adds them in hi, each memory
+accessed every cycle, they come to 114.0 mW at 1.41 GHz and 85.7 mW at
+1.06 GHz, and the linecard load then draws 309.8 mW in hi and 242.6 mW in
+lo, a saving of 67.2 mW, 22%.
+
+The figures are averages over whole runs: 9,552 ns for the workload, about
+9.9 us for the linecard load in hi and 12.2 us in lo. They come from the
+steps of ``make power``, run one at a time with three threads. The workload
+run and the linecard run in lo were simulated before the ``+linecard_rate``
+branch was added to the testbench. That branch leaves both unchanged, and
+their RTL runs give the same figures before and after it::
+
+    make activity-sim NETLIST=build/fxs/flow/results/asap7/fxs_top/base/6_final.v \
+      ACTIVITY_RUN="+test=workload +linecard" ACTIVITY_VCD=build/fxs/power/linecard_lo.vcd
+    make build/fxs/power/linecard_lo.txt THREADS=3
 
 What was not measured
 ---------------------
