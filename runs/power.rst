@@ -40,7 +40,15 @@ dumps it as VCD, and reads it into the router with ``read_vcd -nets`` and
 get an activity. Every pin got one in each run here (492,603 pins). The
 simulator's SAIF output names only the nets of the top, which ``read_saif``
 matched to 9,475 pins, so the VCD is used instead. Each dump is 9 to 10 GB,
-takes about ten minutes to write and seventeen to read.
+takes about ten minutes to write and seventeen to read. Given the dump of an
+RTL run (``+test=config``), whose names match only the ports, the script
+stopped as it should::
+
+    power: activity on 5713 of 492603 pins (1.2%)
+    Error: power.tcl, 49 power: activity reaches only 1.2% of the pins
+
+A dump cut short passes that test. A 1 GB head of the lo dump annotated
+every pin, so the script cannot tell a whole run from part of one.
 
 The linecard load
 -----------------
