@@ -396,7 +396,7 @@ include tools/switch.mk
 # Sign-off of the level, rebuilt to GDS from the checkout
 # The project's scripts run whatever the command's verdict, so that an OPEN
 # or FAIL still gives their figures, and the target fails if any part fails.
-SIGNOFF_SCRIPTS = clock-report targets function-sim fourstate-final scan-final switch-sdf
+SIGNOFF_SCRIPTS = clock-report targets check-liberty function-sim fourstate-final scan-final switch-sdf
 
 # The netlist simulations on the final netlist
 fourstate-final: $(FLOW_RESULTS)/6_final.v
