@@ -39,8 +39,9 @@ the clock and reset simulation by their own names.
        reads from the fuller bank, and a read waits only when the other bank
        cannot take the write. The full-bank rule was dropped. Rule 4 was
        tightened again after S1.
-     - Deskew model. test=skew16, with peak rows, deferred reads and zero
-       drops.
+     - Deskew model runs deskew_legal, deskew_no_rule4 and
+       deskew_short_bank, at reduced size. test=skew16, with peak rows,
+       deferred reads and zero drops.
    * - R2
      - rst_n falls in HI while out_valid is high. core_clk stops, and the
        synchronously reset core holds out_valid high with frozen data for the
@@ -87,7 +88,7 @@ the clock and reset simulation by their own names.
        lookup after it.
      - test=backtoback, whose single-member group at full input rate must
        release at least 500 rounds in 600 cycles, each in exactly 13 cycles,
-       with no duplicate. Deskew model.
+       with no duplicate. Deskew model run deskew_legal, at reduced size.
    * - R6
      - Sixteen instances at full load and a configuration beat. Its response
        met a released data beat at the output register, and its calendar
@@ -108,7 +109,8 @@ the clock and reset simulation by their own names.
        cycle after its event. Their rows leave the bank count in cycle 9 and
        the row map in cycle 10, after the cancelled reads have passed the
        macro read.
-     - test=flush, with other instances at full load.
+     - test=flush, with other instances at full load. Deskew model runs
+       deskew_overflow and deskew_no_cancel, at reduced size.
    * - R8
      - The throughput figure counted data beats out. Overhead beats are
        checked and not stored, so a correct stream could never reach the
@@ -153,7 +155,8 @@ the clock and reset simulation by their own names.
        of the cycle before. The fuller bank takes a write only past that
        test, so it holds at most 227 rows.
      - test=bankcase, with peak rows, deferred reads and zero drops. Deskew
-       model.
+       model runs deskew_pattern and deskew_pattern_low_water, at reduced
+       size.
    * - S2
      - A calendar row is rewritten while rounds with that select are still
        stored. Those rounds leave with the new client tags.
@@ -307,4 +310,6 @@ the clock and reset simulation by their own names.
        pending discards, so synthesis timing of the grant path improved
        (run record *Flush against legal skew*).
      - test=flush, whose phase *flush against skew* drives the worst split
-       and fails on the frozen RTL with 104 overflows.
+       and fails on the frozen RTL with 104 overflows. Deskew model runs of
+       each flush order, which check the order but are too small to show the
+       loss.

@@ -2,13 +2,22 @@
 
 const
   -- size
-  ROWS: 3;
+  -- The mark sits three rows below the top of the bank, as the design's 224
+  -- sits 32 below 256. A read that rule 4 lets through was tested against
+  -- counts one cycle old, and two writes can land after them, so the bank
+  -- takes at most HIGH_WATER + 2 rows. The search for the next candidate then
+  -- also skips the candidate itself and the row waiting for its clear in
+  -- cycle 10, which needs HIGH_WATER + 3 rows. Two is the lowest mark at
+  -- which both banks at the mark hold more than the legal total.
+  ROWS: 5;
+  HIGH_WATER: ROWS - 3;
   DEPTH: 3;
-  HIGH_WATER: 2;
   FRAME: 3;
   ROUND_MOD: 3;
   SKEW: 1;
   BURST: 3;
+  SPACING: 4;
+  RENUMBER: true;
   WAIT_LIMIT: 5;
   WAIT_ALWAYS: false;
   TRACK_WAIT: true;
@@ -17,13 +26,14 @@ const
   -- traffic
   -- The legal source never lets an instance hold more than LEGAL_STORED
   -- rounds, stored or on the way, nor all instances more than LEGAL_TOTAL,
-  -- which leaves rows for the three reads in flight. That is how the bounded
-  -- skew shows at this size. ILLEGAL lets the members of group 0 go EXCESS
-  -- rounds past their own bound, TOTAL_EXCESS past the total and LEAD_MAX
-  -- rounds apart, once, until the first flush. The checks that hold only for
-  -- legal traffic are then off.
+  -- and sends a data round of one instance at most once in SPACING cycles,
+  -- as each instance carries at most 100G. That is how the bounded skew
+  -- shows at this size. ILLEGAL lets the members of group 0 go EXCESS rounds
+  -- past their own bound, TOTAL_EXCESS past the total and LEAD_MAX rounds
+  -- apart, once, until the first flush. The checks that hold only for legal
+  -- traffic are then off.
   LEGAL_STORED: DEPTH - 1;
-  LEGAL_TOTAL: 2 * ROWS - 3;
+  LEGAL_TOTAL: 3;
   ILLEGAL: false;
   EXCESS: 2;
   TOTAL_EXCESS: 2;
@@ -36,6 +46,20 @@ const
   -- member first in PHY order (instance 2) one round behind the others.
   PATTERN: false;
   PERIOD: 4;
+
+  -- Order of discards and reads in the grant slot
+  -- DISCARDS_FIRST is the order of the specification: any pending discard
+  -- takes the slot, lowest instance first. READS_FIRST lets a granted read go
+  -- ahead and takes discards round robin over the instances. AFTER_IDLE takes
+  -- a discard, round robin, only in a cycle after one in which no engine
+  -- asked for a read. RESERVED_SLOT keeps one cycle in READ_PERIOD for reads
+  -- and otherwise follows DISCARDS_FIRST.
+  DISCARDS_FIRST: 0;
+  READS_FIRST: 1;
+  AFTER_IDLE: 2;
+  RESERVED_SLOT: 3;
+  FLUSH_ORDER: DISCARDS_FIRST;
+  READ_PERIOD: 2;
 
   -- design switches, changed only to show that a check fails
   USE_BYPASS: true;
@@ -56,6 +80,8 @@ type
   lead_t: -LEAD_MAX..LEAD_MAX;
   burst_t: 0..BURST;
   wait_t: 0..WAIT_LIMIT;
+  flags_t: array[group_t] of boolean;
+  relabel_t: array[bank_t] of array[row_t] of row_t;
 
   beat_kind_t: enum { IDLE, CFG, OH, DATA };
   overshoot_t: enum { BEFORE, DURING, AFTER };
@@ -94,16 +120,15 @@ type
     data: meta_t;
   end;
 
-  mode_t: enum { ALIGNING, ALIGNED };
-
   engine_t: record
-    mode: mode_t;
+    aligned: boolean;
+    was_aligned: boolean;
     pos: rank_t;
     first: boolean;
   end;
 
   state_t: record
-    -- front pipeline, cycles 3 to 5
+    -- front pipeline, cycles 3 to 6
     b3: beat_t;
     ctx3: context_t;
     b4: beat_t;
@@ -111,14 +136,24 @@ type
     fwd4: boolean;
     b5: beat_t;
     copy5: context_t;
+    write5: boolean;
     store5: boolean;
+    overflow5: boolean;
     loc5: location_t;
     cfg6: boolean;
+    flush6: array[group_t] of boolean;
+    release6: boolean;
+    loc6: location_t;
     context: array[inst_t] of context_t;
 
+    -- free-row maps, with the compares registered for rules 3 and 4
+    map: array[bank_t] of array[row_t] of boolean;
+    candidate: array[bank_t] of row_t;
+    available: array[bank_t] of boolean;
+    fuller: array[bank_t] of boolean;
+    high: array[bank_t] of boolean;
+
     -- deskew storage
-    used: array[bank_t] of array[row_t] of boolean;
-    rows_before: array[bank_t] of rows_t;
     mem: array[bank_t] of array[row_t] of meta_t;
     queue: array[inst_t] of array[slot_t] of location_t;
     occ: array[inst_t] of occ_t;
@@ -128,11 +163,17 @@ type
     engine: array[group_t] of engine_t;
     discard: array[inst_t] of occ_t;
     last_group: group_t;
+    last_discard: inst_t;
+    asked_before: boolean;
+    read_phase: 0..READ_PERIOD-1;
 
-    -- read pipeline, cycles 7 to 9
+    -- read pipeline, cycles 7 to 12
     r7: read_t;
     r8: read_t;
     r9: read_t;
+    r10: read_t;
+    r11: read_t;
+    r12: read_t;
 
     -- source and checker state (not design state)
     next_round: array[inst_t] of round_t;
@@ -183,14 +224,35 @@ begin
   return b.kind = OH | b.kind = DATA;
 end;
 
-function rows_used(var s: state_t; b: bank_t): rows_t;
+-- Rows counted in a bank: queue entries, the write in cycle 5 and the reads
+-- and discards in cycles 7 to 9
+function rows_in(var s: state_t; b: bank_t): rows_t;
 var
-  count: rows_t;
+  count: 0..3*DEPTH+4;
 begin
   count := 0;
-  for r: row_t do
-    if s.used[b][r] then count := count + 1; endif;
+  for i: inst_t do
+    for k: slot_t do
+      if k < s.occ[i] then
+        if s.queue[i][k].bank = b then count := count + 1; endif;
+      endif;
+    end;
   end;
+  if s.write5 then
+    if s.loc5.bank = b then count := count + 1; endif;
+  endif;
+  if !FREE_AT_GRANT then
+    if s.r7.kind != EMPTY then
+      if s.r7.bank = b then count := count + 1; endif;
+    endif;
+    if s.r8.kind != EMPTY then
+      if s.r8.bank = b then count := count + 1; endif;
+    endif;
+    if s.r9.kind != EMPTY then
+      if s.r9.bank = b then count := count + 1; endif;
+    endif;
+  endif;
+  if count > ROWS then error "row count above the bank size"; endif;
   return count;
 end;
 
@@ -205,48 +267,61 @@ begin
   return count;
 end;
 
--- Check that each row in use has one owner among the queue entries, the write
--- in cycle 5 and the reads and discards in cycles 7 to 9
-function owned_once(var s: state_t): boolean;
+-- Check that every marked row has exactly one role and no other row has one
+-- The roles are a queue entry, the write in cycle 5, a read or discard in
+-- cycles 7 to 9, the candidate, and a row waiting for its clear in cycle 6
+-- (an overflowing round) or cycle 10 (a read or discard).
+function roles_match_map(var s: state_t): boolean;
 var
-  owners: array[bank_t] of array[row_t] of 0..2;
+  roles: array[bank_t] of array[row_t] of 0..2;
 begin
   for b: bank_t do
-    for r: row_t do owners[b][r] := 0; end;
+    for r: row_t do roles[b][r] := 0; end;
   end;
   for i: inst_t do
     for k: slot_t do
       if k < s.occ[i] then
-        if owners[s.queue[i][k].bank][s.queue[i][k].row] = 2 then return false; endif;
-        owners[s.queue[i][k].bank][s.queue[i][k].row] := owners[s.queue[i][k].bank][s.queue[i][k].row] + 1;
+        if roles[s.queue[i][k].bank][s.queue[i][k].row] = 2 then return false; endif;
+        roles[s.queue[i][k].bank][s.queue[i][k].row] := roles[s.queue[i][k].bank][s.queue[i][k].row] + 1;
       endif;
     end;
   end;
-  if s.store5 then
-    if owners[s.loc5.bank][s.loc5.row] = 2 then return false; endif;
-    owners[s.loc5.bank][s.loc5.row] := owners[s.loc5.bank][s.loc5.row] + 1;
+  if s.write5 then
+    if roles[s.loc5.bank][s.loc5.row] = 2 then return false; endif;
+    roles[s.loc5.bank][s.loc5.row] := roles[s.loc5.bank][s.loc5.row] + 1;
   endif;
+  if s.release6 then
+    if roles[s.loc6.bank][s.loc6.row] = 2 then return false; endif;
+    roles[s.loc6.bank][s.loc6.row] := roles[s.loc6.bank][s.loc6.row] + 1;
+  endif;
+  for b: bank_t do
+    if s.available[b] then
+      if roles[b][s.candidate[b]] = 2 then return false; endif;
+      roles[b][s.candidate[b]] := roles[b][s.candidate[b]] + 1;
+    endif;
+  end;
   if !FREE_AT_GRANT then
     if s.r7.kind != EMPTY then
-      if owners[s.r7.bank][s.r7.row] = 2 then return false; endif;
-      owners[s.r7.bank][s.r7.row] := owners[s.r7.bank][s.r7.row] + 1;
+      if roles[s.r7.bank][s.r7.row] = 2 then return false; endif;
+      roles[s.r7.bank][s.r7.row] := roles[s.r7.bank][s.r7.row] + 1;
     endif;
     if s.r8.kind != EMPTY then
-      if owners[s.r8.bank][s.r8.row] = 2 then return false; endif;
-      owners[s.r8.bank][s.r8.row] := owners[s.r8.bank][s.r8.row] + 1;
+      if roles[s.r8.bank][s.r8.row] = 2 then return false; endif;
+      roles[s.r8.bank][s.r8.row] := roles[s.r8.bank][s.r8.row] + 1;
     endif;
     if s.r9.kind != EMPTY then
-      if owners[s.r9.bank][s.r9.row] = 2 then return false; endif;
-      owners[s.r9.bank][s.r9.row] := owners[s.r9.bank][s.r9.row] + 1;
+      if roles[s.r9.bank][s.r9.row] = 2 then return false; endif;
+      roles[s.r9.bank][s.r9.row] := roles[s.r9.bank][s.r9.row] + 1;
+    endif;
+    if s.r10.kind != EMPTY then
+      if roles[s.r10.bank][s.r10.row] = 2 then return false; endif;
+      roles[s.r10.bank][s.r10.row] := roles[s.r10.bank][s.r10.row] + 1;
     endif;
   endif;
   for b: bank_t do
     for r: row_t do
-      if s.used[b][r] then
-        if owners[b][r] != 1 then return false; endif;
-      else
-        if owners[b][r] != 0 then return false; endif;
-      endif;
+      if roles[b][r] > 1 then return false; endif;
+      if s.map[b][r] != (roles[b][r] = 1) then return false; endif;
     end;
   end;
   return true;
@@ -262,44 +337,72 @@ begin
   return s.b3.kind = CFG | s.b4.kind = CFG | s.b5.kind = CFG | s.cfg6;
 end;
 
--- Ready read of an aligned engine
-function ready(var s: state_t; g: group_t): boolean;
+-- Head summaries of a group, as the engine registers them
+function all_present(var s: state_t; g: group_t): boolean;
 begin
-  if s.engine[g].mode != ALIGNED | members(g) = 0 then return false; endif;
-  if s.engine[g].pos = 0 then
-    for k: rank_t do
-      if k < members(g) then
-        if s.occ[member(g, k)] = 0 then return false; endif;
-      endif;
-    end;
-    return true;
-  endif;
-  return s.occ[member(g, s.engine[g].pos)] > 0;
+  return forall k: rank_t do k >= members(g) | s.occ[member(g, k)] > 0 end;
 end;
 
--- Ready read or discard of a group
-function has_work(var s: state_t; g: group_t): boolean;
-var
-  m: inst_t;
+function all_flagged(var s: state_t; g: group_t; flag: boolean): boolean;
 begin
-  if ready(s, g) then return true; endif;
-  if s.engine[g].mode = ALIGNING then
-    for k: rank_t do
-      if k < members(g) then
-        m := member(g, k);
-        if s.occ[m] > 0 then
-          if s.discard[m] > 0 | !s.queue[m][0].fs then return true; endif;
-        endif;
-      endif;
-    end;
-  endif;
+  return forall k: rank_t do
+           k >= members(g) | (s.occ[member(g, k)] > 0 & s.queue[member(g, k)][0].fs = flag)
+         end;
+end;
+
+-- Read request of an engine
+-- An aligned engine asks at its first member when every member holds a
+-- round with agreeing flags, and at a later member at once. No request is
+-- made in the cycle in which a flush acts.
+function request(var s: state_t; g: group_t): boolean;
+begin
+  if members(g) = 0 | !s.engine[g].aligned | s.flush6[g] then return false; endif;
+  if s.engine[g].pos != 0 then return true; endif;
+  return all_flagged(s, g, true) | all_flagged(s, g, false);
+end;
+
+function head_bank(var s: state_t; g: group_t): bank_t;
+begin
+  return s.queue[member(g, s.engine[g].pos)][0].bank;
+end;
+
+function misaligned(var s: state_t; g: group_t): boolean;
+begin
+  if members(g) = 0 | !s.engine[g].aligned | s.flush6[g] then return false; endif;
+  if s.engine[g].pos != 0 | !all_present(s, g) then return false; endif;
+  return !all_flagged(s, g, true) & !all_flagged(s, g, false);
+end;
+
+-- Discard request of an instance
+-- The engine's alignment reaches the discard logic one cycle late, so a
+-- group that has just restarted discards its unflagged heads a cycle later.
+function discard_request(var s: state_t; i: inst_t): boolean;
+begin
+  if s.occ[i] = 0 then return false; endif;
+  if s.discard[i] > 0 then return true; endif;
+  return !s.engine[group_of(i)].was_aligned & !s.queue[i][0].fs;
+end;
+
+function group_has_work(var s: state_t; g: group_t): boolean;
+begin
+  if request(s, g) then return true; endif;
+  return exists k: rank_t do k < members(g) & discard_request(s, member(g, k)) end;
+end;
+
+-- Rule 4 on the counts of the cycle before
+function blocked(var s: state_t; b: bank_t): boolean;
+begin
+  return USE_RULE_FOUR & s.b3.kind = DATA & s.high[1 - b];
+end;
+
+-- Give the slot to pending discards ahead of any read
+function discards_lead(var s: state_t; any_discard: boolean): boolean;
+begin
+  if !any_discard then return false; endif;
+  if FLUSH_ORDER = DISCARDS_FIRST then return true; endif;
+  if FLUSH_ORDER = AFTER_IDLE then return !s.asked_before; endif;
+  if FLUSH_ORDER = RESERVED_SLOT then return s.read_phase != 0; endif;
   return false;
-end;
-
-function deferred(var s: state_t; g: group_t): boolean;
-begin
-  if !ready(s, g) then return false; endif;
-  return s.rows_before[1 - s.queue[member(g, s.engine[g].pos)][0].bank] >= HIGH_WATER;
 end;
 
 function skew_ok(lead: -LEAD_MAX-1..LEAD_MAX+1; limit: 0..LEAD_MAX): boolean;
@@ -327,6 +430,15 @@ begin
   return kind = DATA;
 end;
 
+-- No data round of the instance in the last SPACING - 1 cycles
+function spaced(var s: state_t; i: inst_t): boolean;
+begin
+  if SPACING > 1 & s.b3.kind = DATA & s.b3.inst = i then return false; endif;
+  if SPACING > 2 & s.b4.kind = DATA & s.b4.inst = i then return false; endif;
+  if SPACING > 3 & s.b5.kind = DATA & s.b5.inst = i then return false; endif;
+  return true;
+end;
+
 function source_allows(var s: state_t; kind: beat_kind_t; i: inst_t): boolean;
 var
   lead: -LEAD_MAX-1..LEAD_MAX+1;
@@ -337,7 +449,7 @@ begin
   if kind = OH then return s.next_round[i] % FRAME = 0 & !s.marker[i]; endif;
 
   -- data round
-  if s.burst = BURST then return false; endif;
+  if s.burst = BURST | !spaced(s, i) then return false; endif;
   if s.next_round[i] % FRAME = 0 & !s.marker[i] then return false; endif;
   if within_bounds(s, i) then return true; endif;
 
@@ -350,6 +462,26 @@ begin
   return true;
 end;
 
+-- Flush event of the cycle, an overflowing round in cycle 5
+function flush_event(var s: state_t; g: group_t): boolean;
+begin
+  return s.overflow5 & group_of(s.b5.inst) = g;
+end;
+
+-- Carry a read one stage on, cancelled when its group flushes
+procedure advance(var s: state_t; var dest: read_t; from: read_t; last: boolean);
+var
+  g: group_t;
+begin
+  dest := from;
+  if from.kind = READ & CANCEL_ON_FLUSH then
+    g := group_of(from.inst);
+    if s.flush6[g] | (last & flush_event(s, g)) then
+      dest.cancel := true;
+    endif;
+  endif;
+end;
+
 -- Move the read pipeline, free rows and check what leaves it
 procedure read_pipe(var s: state_t; var n: state_t);
 var
@@ -358,14 +490,19 @@ var
   d: meta_t;
 begin
   -- check a read and a write never meet in one bank
-  if s.r8.kind = READ & s.store5 then
+  if s.r8.kind = READ & s.write5 then
     if s.r8.bank = s.loc5.bank then
       error "read and write sampled in one bank at one edge";
     endif;
   endif;
 
-  n.r8 := s.r7;
-  n.r9 := s.r8;
+  advance(s, n.r8, s.r7, false);
+  advance(s, n.r9, s.r8, false);
+  advance(s, n.r10, s.r9, false);
+  if ILLEGAL then
+    advance(s, n.r11, s.r10, false);
+    advance(s, n.r12, s.r11, true);
+  endif;
 
   -- sample the macro at the end of cycle 8
   if s.r8.kind = READ & !s.r8.cancel then
@@ -375,19 +512,21 @@ begin
     n.r9.data := s.mem[s.r8.bank][s.r8.row];
   endif;
 
-  -- free the row at the end of cycle 9
+  -- drop the count at the end of cycle 9, clear the map at the end of cycle 10
   if s.r9.kind != EMPTY & !FREE_AT_GRANT then
-    if !s.used[s.r9.bank][s.r9.row] then
-      error "row freed twice";
-    endif;
-    n.used[s.r9.bank][s.r9.row] := false;
     undefine n.mem[s.r9.bank][s.r9.row];
+  endif;
+  if s.r10.kind != EMPTY & !FREE_AT_GRANT then
+    if !s.map[s.r10.bank][s.r10.row] then
+      error "row cleared twice";
+    endif;
+    n.map[s.r10.bank][s.r10.row] := false;
   endif;
 
   undefine n.r7;
   n.r7.kind := EMPTY;
 
-  -- check the round that leaves cycle 9, cycles 10 to 12 only delay it
+  -- check the round read in cycle 9
   if s.r9.kind = READ & !s.r9.cancel then
     d := s.r9.data;
     if d.inst != s.r9.inst then
@@ -396,15 +535,11 @@ begin
     g := group_of(d.inst);
     k := rank_of(d.inst);
     if s.r9.first then
-      n.flushed[g] := false;
       if k != 0 then error "aligned release does not start at the first member"; endif;
       for j: inst_t do
         if group_of(j) = g then undefine n.out_round[j]; endif;
       end;
     else
-      if s.flushed[g] then
-        error "read of a flushed group left the pipeline";
-      endif;
       if isundefined(s.out_rank[g]) then
         error "release of a group that has not started";
       endif;
@@ -424,6 +559,16 @@ begin
     endif;
     n.out_rank[g] := k;
     n.out_round[d.inst] := d.round;
+  endif;
+
+  -- check the read that leaves cycle 12 for the output register
+  if s.r12.kind = READ & !s.r12.cancel then
+    g := group_of(s.r12.inst);
+    if s.r12.first then
+      n.flushed[g] := false;
+    elsif s.flushed[g] | s.flush6[g] then
+      error "read of a flushed group left the pipeline";
+    endif;
   endif;
 end;
 
@@ -451,126 +596,132 @@ begin
   n.r7.cancel := false;
   if kind = READ then n.r7.first := first; endif;
   if FREE_AT_GRANT then
-    n.used[head.bank][head.row] := false;
+    n.map[head.bank][head.row] := false;
     undefine n.mem[head.bank][head.row];
   endif;
+end;
+
+-- Pick a requesting engine round robin, after the last engine granted a read
+function pick(var s: state_t; want: flags_t): group_t;
+var
+  other: group_t;
+begin
+  other := (s.last_group + 1) % 2;
+  if want[other] then return other; endif;
+  return s.last_group;
 end;
 
 -- Grant in cycle 6
 procedure grant(var s: state_t; var n: state_t);
 var
-  done: boolean;
   m: inst_t;
-  rows0: rows_t;
-  rows1: rows_t;
-  ready_g: array[group_t] of boolean;
-  bank_g: array[group_t] of bank_t;
-  preferred: array[group_t] of boolean;
-  any_ready: boolean;
+  asks: flags_t;
+  asks_bank: array[bank_t] of flags_t;
+  any_bank: array[bank_t] of boolean;
+  any_request: boolean;
+  asks_discard: array[inst_t] of boolean;
+  any_discard: boolean;
+  lead: boolean;
+  slot: boolean;
+  take_bank: array[bank_t] of boolean;
+  take_any: boolean;
+  read_granted: boolean;
   chosen: group_t;
-  other: group_t;
   pos: rank_t;
-  flags_equal: boolean;
+  discarded: boolean;
+  discarded_inst: inst_t;
   granted: array[group_t] of boolean;
+  wrong: boolean;
+  restart: boolean;
+  align_now: boolean;
 begin
-  done := false;
   for g: group_t do granted[g] := false; end;
 
-  -- leave the slot to a configuration beat
-  if s.cfg6 then
-    done := true;
-  endif;
-
-  -- take discards first, lowest engine and member first
+  -- collect the requests of the engines and the discards
+  any_request := false;
+  for b: bank_t do
+    any_bank[b] := false;
+    for g: group_t do asks_bank[b][g] := false; end;
+  end;
   for g: group_t do
-    if !done & s.engine[g].mode = ALIGNING then
-      for k: rank_t do
-        if !done & k < members(g) then
-          m := member(g, k);
-          if s.occ[m] > 0 then
-            if s.discard[m] > 0 | !s.queue[m][0].fs then
-              take(s, n, m, DISCARD, false);
-              if s.discard[m] > 0 then n.discard[m] := s.discard[m] - 1; endif;
-              granted[g] := true;
-              done := true;
-            endif;
-          endif;
-        endif;
-      end;
+    asks[g] := request(s, g);
+    if asks[g] then
+      if s.occ[member(g, s.engine[g].pos)] = 0 then
+        error "read request without a stored round";
+      endif;
+      any_request := true;
+      asks_bank[head_bank(s, g)][g] := true;
+      any_bank[head_bank(s, g)] := true;
     endif;
   end;
-
-  -- collect ready reads, with rules 3 and 4 on the counts of the cycle before
-  rows0 := s.rows_before[0];
-  rows1 := s.rows_before[1];
-  any_ready := false;
-  for g: group_t do
-    ready_g[g] := ready(s, g);
-    preferred[g] := false;
-    if ready_g[g] then
-      any_ready := true;
-      bank_g[g] := s.queue[member(g, s.engine[g].pos)][0].bank;
-      if (bank_g[g] = 0 & rows0 > rows1) | (bank_g[g] = 1 & rows1 > rows0) then
-        preferred[g] := true;
-      endif;
-    endif;
+  any_discard := false;
+  for i: inst_t do
+    asks_discard[i] := discard_request(s, i);
+    if asks_discard[i] then any_discard := true; endif;
   end;
 
-  -- pick by rule 3, then round robin after the last granted engine
-  if !done & any_ready then
-    other := (s.last_group + 1) % 2;
-    if ready_g[other] & (preferred[other] | !preferred[s.last_group] | !ready_g[s.last_group]) then
-      chosen := other;
-    else
-      chosen := s.last_group;
+  -- choose the bank by rules 3 and 4, then the engine round robin
+  lead := discards_lead(s, any_discard);
+  slot := !s.cfg6 & !lead;
+  take_bank[1] := slot & !blocked(s, 1)
+                  & (blocked(s, 0) | (s.fuller[1] & any_bank[1]) | (s.fuller[0] & !any_bank[0]));
+  take_bank[0] := slot & !blocked(s, 0)
+                  & (blocked(s, 1) | (s.fuller[0] & any_bank[0]) | (s.fuller[1] & !any_bank[1]));
+  take_any := slot & !blocked(s, 0) & !blocked(s, 1) & !s.fuller[0] & !s.fuller[1];
+  read_granted := false;
+  for b: bank_t do
+    if take_bank[b] & any_bank[b] then
+      chosen := pick(s, asks_bank[b]);
+      read_granted := true;
     endif;
-
-    -- defer by rule 4 to a group that reads the other bank, or leave a bubble
-    if USE_RULE_FOUR & s.b3.kind = DATA then
-      if s.rows_before[1 - bank_g[chosen]] >= HIGH_WATER then
-        if ready_g[1 - chosen] & bank_g[1 - chosen] != bank_g[chosen] then
-          chosen := 1 - chosen;
-        else
-          done := true;
-        endif;
-      endif;
-    endif;
+  end;
+  if take_any & any_request then
+    chosen := pick(s, asks);
+    read_granted := true;
   endif;
 
-  if !done & any_ready then
+  if read_granted then
     pos := s.engine[chosen].pos;
-    flags_equal := true;
-    if pos = 0 then
-      for k: rank_t do
-        if k < members(chosen) then
-          if s.queue[member(chosen, k)][0].fs != s.queue[member(chosen, 0)][0].fs then
-            flags_equal := false;
-          endif;
+    take(s, n, member(chosen, pos), READ, s.engine[chosen].first);
+    n.engine[chosen].pos := (pos + 1) % members(chosen);
+    n.engine[chosen].first := false;
+    n.last_group := chosen;
+    granted[chosen] := true;
+  endif;
+
+  -- give a discard the slot, lowest instance first or round robin
+  discarded := false;
+  if FLUSH_ORDER = AFTER_IDLE & s.asked_before then any_discard := false; endif;
+  if any_discard & !s.cfg6 & (lead | !read_granted) then
+    if FLUSH_ORDER = DISCARDS_FIRST | FLUSH_ORDER = RESERVED_SLOT then
+      for i: inst_t do
+        if !discarded & asks_discard[i] then
+          discarded := true;
+          discarded_inst := i;
         endif;
       end;
-    endif;
-    if !flags_equal then
-      -- leave a misaligned slot unused and realign
-      n.engine[chosen].mode := ALIGNING;
-      undefine n.engine[chosen].pos;
-      undefine n.engine[chosen].first;
-      granted[chosen] := true;
-      if !ILLEGAL & s.aligned_once[chosen] then
-        error "group realigned under legal traffic";
-      endif;
     else
-      take(s, n, member(chosen, pos), READ, s.engine[chosen].first);
-      n.engine[chosen].pos := (pos + 1) % members(chosen);
-      n.engine[chosen].first := false;
-      n.last_group := chosen;
-      granted[chosen] := true;
+      for k: 1..3 do
+        if !discarded & asks_discard[(s.last_discard + k) % 3] then
+          discarded := true;
+          discarded_inst := (s.last_discard + k) % 3;
+        endif;
+      end;
+      n.last_discard := discarded_inst;
     endif;
-    done := true;
+    m := discarded_inst;
+    take(s, n, m, DISCARD, false);
+    if s.discard[m] > 0 then n.discard[m] := s.discard[m] - 1; endif;
+    granted[group_of(m)] := true;
   endif;
+
+  -- keep the state of the slot order
+  if FLUSH_ORDER = AFTER_IDLE then n.asked_before := any_request; endif;
+  if FLUSH_ORDER = RESERVED_SLOT then n.read_phase := (s.read_phase + 1) % READ_PERIOD; endif;
 
   -- count how long a group with work waits for the slot
   for g: group_t do
-    if TRACK_WAIT & has_work(s, g) & !granted[g] & !s.cfg6 then
+    if TRACK_WAIT & group_has_work(s, g) & !granted[g] & !s.cfg6 then
       if s.wait[g] < WAIT_LIMIT then n.wait[g] := s.wait[g] + 1; endif;
       if s.wait[g] + 1 >= WAIT_LIMIT & (!ILLEGAL | WAIT_ALWAYS) then
         error "group with work waits too long for the grant slot";
@@ -580,56 +731,71 @@ begin
     endif;
   end;
 
-  -- align an engine once every member holds a flagged head
+  -- act on a flush, restart misaligned engines and align
   for g: group_t do
-    if s.engine[g].mode = ALIGNING & members(g) > 0 then
-      if forall k: rank_t do
-           k >= members(g) | (s.occ[member(g, k)] > 0 & s.discard[member(g, k)] = 0
-                              & s.queue[member(g, k)][0].fs)
-         end then
-        n.engine[g].mode := ALIGNED;
+    n.engine[g].was_aligned := s.engine[g].aligned;
+    if members(g) > 0 then
+      wrong := misaligned(s, g);
+      restart := s.flush6[g] | wrong;
+      align_now := !s.engine[g].aligned & all_flagged(s, g, true) & !restart
+                   & !(exists k: rank_t do k < members(g) & s.discard[member(g, k)] > 0 end)
+                   & !(s.r7.kind = DISCARD & group_of(s.r7.inst) = g);
+      if wrong & !ILLEGAL & s.aligned_once[g] then
+        error "group realigned under legal traffic";
+      endif;
+      if restart then
+        n.engine[g].aligned := false;
+        undefine n.engine[g].pos;
+        undefine n.engine[g].first;
+      elsif align_now then
+        n.engine[g].aligned := true;
         n.engine[g].pos := 0;
         n.engine[g].first := true;
         if !ILLEGAL then n.aligned_once[g] := true; endif;
+      endif;
+      if s.flush6[g] then
+        for k: rank_t do
+          if k < members(g) then
+            m := member(g, k);
+            n.discard[m] := s.occ[m];
+            if discarded then
+              if discarded_inst = m then n.discard[m] := s.occ[m] - 1; endif;
+            endif;
+          endif;
+        end;
+        n.flushed[g] := true;
+        if n.overshoot = DURING then n.overshoot := AFTER; endif;
       endif;
     endif;
   end;
 end;
 
--- Flush a group at the end of the cycle of its overflow
-procedure flush(var n: state_t; g: group_t);
+-- Search a new candidate row after an allocation or while none is held
+procedure search(var s: state_t; var n: state_t; b: bank_t);
+var
+  found: boolean;
 begin
-  for i: inst_t do
-    if group_of(i) = g then n.discard[i] := n.occ[i]; endif;
+  found := false;
+  for r: row_t do
+    if !found & !s.map[b][r] then
+      found := true;
+      n.candidate[b] := r;
+      n.map[b][r] := true;
+    endif;
   end;
-  n.engine[g].mode := ALIGNING;
-  undefine n.engine[g].pos;
-  undefine n.engine[g].first;
-  n.flushed[g] := true;
-  if n.overshoot = DURING then n.overshoot := AFTER; endif;
-  if CANCEL_ON_FLUSH then
-    if n.r7.kind = READ then
-      if group_of(n.r7.inst) = g then n.r7.cancel := true; endif;
-    endif;
-    if n.r8.kind = READ then
-      if group_of(n.r8.inst) = g then n.r8.cancel := true; undefine n.r8.first; endif;
-    endif;
-    if n.r9.kind = READ then
-      if group_of(n.r9.inst) = g then n.r9.cancel := true; undefine n.r9.first; undefine n.r9.data; endif;
-    endif;
-  endif;
+  n.available[b] := found;
+  if !found then undefine n.candidate[b]; endif;
 end;
 
 -- Front pipeline, allocation and push
-procedure front(var s: state_t; var n: state_t; var overflow: boolean; var flush_group: group_t);
+procedure front(var s: state_t; var n: state_t);
 var
   i: inst_t;
   current: context_t;
   fs: boolean;
   held: 0..DEPTH+1;
   bank: bank_t;
-  found: boolean;
-  row: row_t;
+  allocate: array[bank_t] of boolean;
 begin
   -- compare with the two updates in flight (cycle 3)
   n.b4 := s.b3;
@@ -650,7 +816,9 @@ begin
   n.b5 := s.b4;
   undefine n.copy5;
   undefine n.loc5;
+  n.write5 := false;
   n.store5 := false;
+  n.overflow5 := false;
   fs := false;
   if updates(s.b4) then
     i := s.b4.inst;
@@ -672,44 +840,40 @@ begin
     n.copy5 := current;
   endif;
 
-  -- check overflow and allocate against the read in cycle 7 (cycle 4)
+  -- check overflow and take the candidate of the bank by rules 1 and 2 (cycle 4)
+  -- The row is taken whether or not the queue overflows.
+  for b: bank_t do allocate[b] := false; end;
   if s.b4.kind = DATA then
     i := s.b4.inst;
     held := s.occ[i];
     if s.store5 & s.b5.inst = i then held := held + 1; endif;
     if held >= DEPTH then
-      overflow := true;
-      flush_group := group_of(i);
+      n.overflow5 := true;
       if !ILLEGAL then error "overflow under legal traffic"; endif;
+    endif;
+    if s.r7.kind = READ then
+      bank := 1 - s.r7.bank;
+    elsif rows_in(s, 1) < rows_in(s, 0) then
+      bank := 1;
     else
-      if s.r7.kind = READ then
-        bank := 1 - s.r7.bank;
-      elsif rows_used(s, 1) < rows_used(s, 0) then
-        bank := 1;
-      else
-        bank := 0;
-      endif;
-      found := false;
-      for r: row_t do
-        if !found & !s.used[bank][r] then
-          found := true;
-          row := r;
-        endif;
-      end;
-      if !found then
-        -- drop the round, which only traffic past the legal bounds can cause
-        if !ILLEGAL then error "write into a full bank under legal traffic"; endif;
-      else
-        n.used[bank][row] := true;
-        n.store5 := true;
-        n.loc5.bank := bank;
-        n.loc5.row := row;
-        n.loc5.fs := fs;
-      endif;
+      bank := 0;
+    endif;
+    if s.available[bank] then
+      allocate[bank] := true;
+      n.write5 := true;
+      n.store5 := !n.overflow5;
+      n.loc5.bank := bank;
+      n.loc5.row := s.candidate[bank];
+      n.loc5.fs := fs;
+    elsif !ILLEGAL then
+      error "write into a full bank under legal traffic";
     endif;
   endif;
+  for b: bank_t do
+    if allocate[b] | !s.available[b] then search(s, n, b); endif;
+  end;
 
-  -- push the location and write the bank (cycle 5)
+  -- push the location and write the bank, or give the row back (cycle 5)
   if s.store5 then
     i := s.b5.inst;
     if n.occ[i] >= DEPTH then
@@ -720,6 +884,13 @@ begin
     n.mem[s.loc5.bank][s.loc5.row].inst := i;
     n.mem[s.loc5.bank][s.loc5.row].round := s.b5.round;
   endif;
+  undefine n.loc6;
+  n.release6 := s.write5 & s.overflow5;
+  if n.release6 then n.loc6 := s.loc5; endif;
+  for g: group_t do n.flush6[g] := flush_event(s, g); end;
+
+  -- clear the given-back row in the map (cycle 6)
+  if s.release6 then n.map[s.loc6.bank][s.loc6.row] := false; endif;
   n.cfg6 := s.b5.kind = CFG;
 end;
 
@@ -758,6 +929,23 @@ begin
 end;
 
 -- Clear the fields of empty entries
+procedure tidy_read(var r: read_t; late: boolean);
+begin
+  if r.kind = EMPTY then
+    undefine r;
+    r.kind := EMPTY;
+    return;
+  endif;
+  if r.kind != READ | r.cancel then undefine r.first; undefine r.data; endif;
+  if r.kind = DISCARD then undefine r.cancel; endif;
+  if late then undefine r.data; endif;
+  if late & !ILLEGAL then
+    undefine r.inst;
+    undefine r.first;
+    undefine r.cancel;
+  endif;
+end;
+
 procedure tidy(var n: state_t);
 begin
   if n.b3.kind = IDLE | n.b3.kind = CFG then undefine n.b3.inst; endif;
@@ -767,17 +955,106 @@ begin
   if n.b5.kind = IDLE | n.b5.kind = CFG then undefine n.b5.inst; endif;
   if !n.store5 then undefine n.b5.round; endif;
   for g: group_t do
-    if n.engine[g].mode = ALIGNING then
+    if !n.engine[g].aligned then
       undefine n.engine[g].pos;
       undefine n.engine[g].first;
     endif;
   end;
-  if n.r7.kind != READ then undefine n.r7.first; endif;
-  if n.r8.kind != READ | n.r8.cancel then undefine n.r8.first; endif;
-  if n.r9.kind != READ | n.r9.cancel then undefine n.r9.first; undefine n.r9.data; endif;
+  tidy_read(n.r7, false);
+  if n.r7.kind != EMPTY then undefine n.r7.data; endif;
+  tidy_read(n.r8, false);
+  if n.r8.kind != EMPTY then undefine n.r8.data; endif;
+  tidy_read(n.r9, false);
+  tidy_read(n.r10, true);
+  tidy_read(n.r11, true);
+  tidy_read(n.r12, true);
+  if n.r10.kind = DISCARD then undefine n.r10.inst; endif;
+  if n.r11.kind = DISCARD then undefine n.r11; n.r11.kind := EMPTY; endif;
+  if n.r12.kind = DISCARD then undefine n.r12; n.r12.kind := EMPTY; endif;
+  if n.r11.kind != EMPTY then undefine n.r11.bank; undefine n.r11.row; endif;
+  if n.r12.kind != EMPTY then undefine n.r12.bank; undefine n.r12.row; endif;
+  if !ILLEGAL then
+    undefine n.r11;
+    n.r11.kind := EMPTY;
+    undefine n.r12;
+    n.r12.kind := EMPTY;
+  endif;
 
   -- keep the rounds held per instance for the source
   for i: inst_t do n.held[i] := n.occ[i] + in_front(n, i); end;
+end;
+
+-- Number a row in the order in which the state refers to it
+procedure visit(var label: relabel_t; var given: array[bank_t] of array[row_t] of boolean;
+                 var next: array[bank_t] of rows_t; b: bank_t; r: row_t);
+begin
+  if !given[b][r] then
+    label[b][r] := next[b];
+    given[b][r] := true;
+    next[b] := next[b] + 1;
+  endif;
+end;
+
+procedure rename_read(var label: relabel_t; var x: read_t);
+begin
+  if x.kind != EMPTY then x.row := label[x.bank][x.row]; endif;
+end;
+
+-- Renumber the rows of each bank
+-- Rows are renumbered in the order of the queues, the write, the reads in
+-- flight and the candidates, and the free rows follow in their old order.
+-- This keeps one state for all states that differ only in row numbers. No
+-- decision depends on the number of a free row, so the lowest-first search
+-- stands for every order of search, the order of the design included.
+procedure renumber(var n: state_t);
+var
+  label: relabel_t;
+  given: array[bank_t] of array[row_t] of boolean;
+  next: array[bank_t] of rows_t;
+  old: state_t;
+begin
+  for b: bank_t do
+    next[b] := 0;
+    for r: row_t do given[b][r] := false; end;
+  end;
+  for i: inst_t do
+    for k: slot_t do
+      if k < n.occ[i] then visit(label, given, next, n.queue[i][k].bank, n.queue[i][k].row); endif;
+    end;
+  end;
+  if n.write5 then visit(label, given, next, n.loc5.bank, n.loc5.row); endif;
+  if n.release6 then visit(label, given, next, n.loc6.bank, n.loc6.row); endif;
+  if n.r7.kind != EMPTY then visit(label, given, next, n.r7.bank, n.r7.row); endif;
+  if n.r8.kind != EMPTY then visit(label, given, next, n.r8.bank, n.r8.row); endif;
+  if n.r9.kind != EMPTY then visit(label, given, next, n.r9.bank, n.r9.row); endif;
+  if n.r10.kind != EMPTY then visit(label, given, next, n.r10.bank, n.r10.row); endif;
+  for b: bank_t do
+    if n.available[b] then visit(label, given, next, b, n.candidate[b]); endif;
+  end;
+  for b: bank_t do
+    for r: row_t do visit(label, given, next, b, r); end;
+  end;
+
+  -- move the map and the macro contents, then every reference
+  old := n;
+  for b: bank_t do
+    for r: row_t do
+      n.map[b][label[b][r]] := old.map[b][r];
+      n.mem[b][label[b][r]] := old.mem[b][r];
+    end;
+    if n.available[b] then n.candidate[b] := label[b][old.candidate[b]]; endif;
+  end;
+  for i: inst_t do
+    for k: slot_t do
+      if k < n.occ[i] then n.queue[i][k].row := label[n.queue[i][k].bank][old.queue[i][k].row]; endif;
+    end;
+  end;
+  if n.write5 then n.loc5.row := label[n.loc5.bank][old.loc5.row]; endif;
+  if n.release6 then n.loc6.row := label[n.loc6.bank][old.loc6.row]; endif;
+  rename_read(label, n.r7);
+  rename_read(label, n.r8);
+  rename_read(label, n.r9);
+  rename_read(label, n.r10);
 end;
 
 ruleset base: 0..START_PHASES-1; lead: -START_SKEW..START_SKEW; alone: 0..START_PHASES-1 do
@@ -786,14 +1063,24 @@ startstate "enable"
   st.b3.kind := IDLE;
   st.b4.kind := IDLE;
   st.b5.kind := IDLE;
+  st.write5 := false;
   st.store5 := false;
+  st.overflow5 := false;
+  st.release6 := false;
   st.cfg6 := false;
   st.r7.kind := EMPTY;
   st.r8.kind := EMPTY;
   st.r9.kind := EMPTY;
+  st.r10.kind := EMPTY;
+  st.r11.kind := EMPTY;
+  st.r12.kind := EMPTY;
   for b: bank_t do
-    for r: row_t do st.used[b][r] := false; end;
-    st.rows_before[b] := 0;
+    for r: row_t do st.map[b][r] := false; end;
+    st.map[b][0] := true;
+    st.candidate[b] := 0;
+    st.available[b] := true;
+    st.fuller[b] := false;
+    st.high[b] := false;
   end;
   for i: inst_t do
     st.occ[i] := 0;
@@ -814,12 +1101,17 @@ startstate "enable"
     st.context[i].fs_pending := false;
   end;
   for g: group_t do
-    st.engine[g].mode := ALIGNING;
+    st.engine[g].aligned := false;
+    st.engine[g].was_aligned := false;
+    st.flush6[g] := false;
     st.aligned_once[g] := false;
     st.flushed[g] := false;
     st.wait[g] := 0;
   end;
   st.last_group := 1;
+  st.last_discard := 2;
+  st.asked_before := false;
+  st.read_phase := 0;
   st.lead := lead;
   st.burst := 0;
   st.slot := 0;
@@ -833,41 +1125,42 @@ rule "cycle"
 ==>
 var
   n: state_t;
-  overflow: boolean;
-  flush_group: group_t;
 begin
   n := st;
-  overflow := false;
-  for b: bank_t do n.rows_before[b] := rows_used(st, b); end;
+  for b: bank_t do
+    n.fuller[b] := rows_in(st, b) > rows_in(st, 1 - b);
+    n.high[b] := rows_in(st, b) >= HIGH_WATER;
+  end;
   read_pipe(st, n);
   grant(st, n);
-  front(st, n, overflow, flush_group);
-  if overflow then flush(n, flush_group); endif;
+  front(st, n);
   source(st, n, kind, i);
   tidy(n);
+  if RENUMBER then renumber(n); endif;
   st := n;
 end;
 end;
 
-invariant "every used row has exactly one owner"
-  owned_once(st);
+invariant "every marked row has exactly one role"
+  roles_match_map(st);
 
 invariant "discard counts within occupancy"
   forall i: inst_t do st.discard[i] <= st.occ[i] end;
 
 cover "read deferred by rule 4"
-  !USE_RULE_FOUR | (!st.cfg6 & st.b3.kind = DATA
-                    & exists g: group_t do deferred(st, g) end);
+  !USE_RULE_FOUR | (!st.cfg6 & exists g: group_t do request(st, g) & blocked(st, head_bank(st, g)) end);
 
 cover "write sent to the other bank by a read in flight"
-  st.store5 & st.r8.kind = READ;
+  st.write5 & st.r8.kind = READ;
 
 cover "configuration beat takes the slot from a ready group"
-  !SEND_CFG | (st.cfg6 & (ready(st, 0) | ready(st, 1)));
+  !SEND_CFG | (st.cfg6 & (request(st, 0) | request(st, 1)));
 
 cover "group flushed"
   !ILLEGAL | st.discard[0] > 0 | st.discard[1] > 0 | st.discard[2] > 0;
 
+cover "read cancelled by a flush"
+  !ILLEGAL | !CANCEL_ON_FLUSH | (st.r12.kind = READ & st.r12.cancel);
 
 cover "aligned release of both members of group 0"
   st.r9.kind = READ & st.r9.inst = 1 & !st.r9.cancel;

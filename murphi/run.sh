@@ -14,14 +14,22 @@ runs=(
   "deskew_legal|deskew|SEND_CFG=false|pass"
   "deskew_legal_cfg|deskew|SEND_CFG=true BURST=1|pass"
   "deskew_no_rule4|deskew|SEND_CFG=false USE_RULE_FOUR=false|pass"
-  "deskew_overflow|deskew|SEND_CFG=false ILLEGAL=true DEPTH=2 BURST=1 TOTAL_EXCESS=1 WAIT_ALWAYS=true|pass"
+  "deskew_overflow|deskew|SEND_CFG=false ILLEGAL=true DEPTH=2 BURST=1 TOTAL_EXCESS=1 START_SKEW=0 WAIT_ALWAYS=true|pass"
   "deskew_legal_wait4|deskew|SEND_CFG=false WAIT_LIMIT=4|group with work waits too long for the grant slot"
-  "deskew_pattern|deskew|PATTERN=true SEND_CFG=false START_PHASES=1 START_SKEW=0 ROWS=5 HIGH_WATER=4|pass"
-  "deskew_pattern_no_rule4|deskew|PATTERN=true SEND_CFG=false START_PHASES=1 START_SKEW=0 ROWS=5 HIGH_WATER=4 USE_RULE_FOUR=false|pass"
-  "deskew_pattern_low_water|deskew|PATTERN=true SEND_CFG=false START_PHASES=1 START_SKEW=0 ROWS=5 HIGH_WATER=3|overflow under legal traffic"
-  "deskew_no_bypass|deskew|SEND_CFG=false USE_BYPASS=false|lost in the context bypass"
+  "deskew_short_bank|deskew|SEND_CFG=false ROWS=3 HIGH_WATER=2|write into a full bank under legal traffic"
+  "deskew_pattern|deskew|PATTERN=true SEND_CFG=false START_PHASES=1 START_SKEW=0 ROWS=7|pass"
+  "deskew_pattern_no_rule4|deskew|PATTERN=true SEND_CFG=false START_PHASES=1 START_SKEW=0 ROWS=7 USE_RULE_FOUR=false|pass"
+  "deskew_pattern_low_water|deskew|PATTERN=true SEND_CFG=false START_PHASES=1 START_SKEW=0 ROWS=7 HIGH_WATER=3|overflow under legal traffic"
+  "deskew_no_bypass|deskew|SEND_CFG=false USE_BYPASS=false SPACING=1|lost in the context bypass"
   "deskew_free_at_grant|deskew|SEND_CFG=false FREE_AT_GRANT=true|read of a free row"
-  "deskew_no_cancel|deskew|SEND_CFG=false ILLEGAL=true DEPTH=2 BURST=1 TOTAL_EXCESS=1 TRACK_WAIT=false CANCEL_ON_FLUSH=false|read of a flushed group left the pipeline"
+  "deskew_no_cancel|deskew|SEND_CFG=false ILLEGAL=true DEPTH=2 BURST=1 TOTAL_EXCESS=1 START_SKEW=0 TRACK_WAIT=false CANCEL_ON_FLUSH=false|read of a flushed group left the pipeline"
+  "deskew_reads_first|deskew|SEND_CFG=false FLUSH_ORDER=READS_FIRST|pass"
+  "deskew_reads_first_wait4|deskew|SEND_CFG=false FLUSH_ORDER=READS_FIRST WAIT_LIMIT=4|group with work waits too long for the grant slot"
+  "deskew_reads_first_overflow|deskew|SEND_CFG=false FLUSH_ORDER=READS_FIRST ILLEGAL=true DEPTH=2 BURST=1 TOTAL_EXCESS=1 START_PHASES=1 START_SKEW=0 WAIT_ALWAYS=true|pass"
+  "deskew_after_idle|deskew|SEND_CFG=false FLUSH_ORDER=AFTER_IDLE|pass"
+  "deskew_after_idle_overflow|deskew|SEND_CFG=false FLUSH_ORDER=AFTER_IDLE ILLEGAL=true DEPTH=2 BURST=1 TOTAL_EXCESS=1 START_PHASES=1 START_SKEW=0 WAIT_ALWAYS=true|pass"
+  "deskew_reserved_slot|deskew|SEND_CFG=false FLUSH_ORDER=RESERVED_SLOT|pass"
+  "deskew_reserved_slot_overflow|deskew|SEND_CFG=false FLUSH_ORDER=RESERVED_SLOT ILLEGAL=true DEPTH=2 BURST=1 TOTAL_EXCESS=1 START_PHASES=1 START_SKEW=0 WAIT_ALWAYS=true|pass"
   "calendar_clean_line|calendar_switch|CRC_ERRORS=false|pass"
   "calendar_crc|calendar_switch|CRC_ERRORS=true|pass"
   "calendar_rogue|calendar_switch|ROGUE_FAR_END=true CRC_ERRORS=false|pass"
@@ -42,7 +50,7 @@ mkdir -p "$build" || exit 1
 
 failures=0
 count=0
-printf '%-28s %-8s %12s %8s  %s\n' run result states seconds outcome
+printf '%-30s %-8s %12s %8s  %s\n' run result states seconds outcome
 for entry in "${runs[@]}"; do
   IFS='|' read -r name model overrides expected <<< "$entry"
   if [ -n "$only" ] && [ "$name" != "$only" ]; then continue; fi
@@ -53,7 +61,7 @@ for entry in "${runs[@]}"; do
 
   # Write the variant with its constants changed
   if [ ! -f "$source_file" ]; then
-    printf '%-28s %-8s %12s %8s  %s\n' "$name" FAIL - - "missing $source_file"
+    printf '%-30s %-8s %12s %8s  %s\n' "$name" FAIL - - "missing $source_file"
     failures=$((failures + 1))
     continue
   fi
@@ -66,7 +74,7 @@ for entry in "${runs[@]}"; do
     sed -i "s/^  $key: .*;/  $key: $value;/" "$variant"
   done
   if [ -n "$bad" ]; then
-    printf '%-28s %-8s %12s %8s  %s\n' "$name" FAIL - - "no constant$bad"
+    printf '%-30s %-8s %12s %8s  %s\n' "$name" FAIL - - "no constant$bad"
     failures=$((failures + 1))
     continue
   fi
@@ -74,7 +82,7 @@ for entry in "${runs[@]}"; do
   # Generate and compile the verifier
   if ! rumur --threads "$threads" "$variant" -o "$build/$name.c" > "$build/$name.gen.log" 2>&1 \
      || ! cc -O2 -mcx16 -o "$build/$name" "$build/$name.c" -lpthread > "$build/$name.cc.log" 2>&1; then
-    printf '%-28s %-8s %12s %8s  %s\n' "$name" FAIL - - "build failed, see $build/$name.gen.log"
+    printf '%-30s %-8s %12s %8s  %s\n' "$name" FAIL - - "build failed, see $build/$name.gen.log"
     failures=$((failures + 1))
     continue
   fi
@@ -107,7 +115,7 @@ for entry in "${runs[@]}"; do
     failures=$((failures + 1))
     outcome="$outcome (expected: $expected)"
   fi
-  printf '%-28s %-8s %12s %8s  %s\n' "$name" "$result" "${states:--}" "${seconds:--}" "$outcome"
+  printf '%-30s %-8s %12s %8s  %s\n' "$name" "$result" "${states:--}" "${seconds:--}" "$outcome"
 done
 
 if [ "$count" -eq 0 ]; then
