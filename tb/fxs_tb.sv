@@ -1189,6 +1189,30 @@ module fxs_tb;
                 "bank fill stored every round");
   endtask
 
+  // Fill both banks past the high-water mark with one burst
+  // Each leader takes its 32nd round and instance 14 then sends 24 beats, all
+  // in consecutive cycles. Rule 4 defers every read with a data beat behind
+  // it, so only the cycles of overhead beats read, and rule 2 shares the
+  // writes between the banks. Rows are taken lowest first while so few are
+  // freed, so each bank reaches the top quarter of its row map, and every
+  // round written there must still leave intact. The reads then drain
+  // instance 14 before it sends again.
+  task automatic bank_burst();
+    logic [31:0] value;
+    progress("high water: burst of consecutive data beats");
+    for (int i = 0; i < 16; i++) begin
+      if (i == 14) continue;
+      while (!offer_beat(i)) ;
+    end
+    repeat (24) void'(offer_beat(14));
+    while (raw_queue.size() > 0) cycles(1);
+    cycles(20);
+    read_value(0, REG_BANK_PEAK, value);
+    progress($sformatf("high water: burst reached %0d and %0d rows", value[8:0], value[24:16]));
+    expect_true(value[8:0] >= 244 && value[24:16] >= 244, "burst filled both banks beyond 243 rows");
+    cycles(16 * 24);
+  endtask
+
   // Test: the bank case of the second review
   // The bank fill runs first, while BANK_PEAK still counts from reset.
   task automatic test_bankcase();
@@ -1252,6 +1276,7 @@ module fxs_tb;
     progress($sformatf("high water: %0d rounds held in %0d and %0d rows, instance 14 starts", held, peak0, peak1));
     expect_true(peak0 + peak1 == held && peak0 - peak1 <= 1 && peak1 - peak0 <= 1,
                 "writes without reads filled the banks evenly");
+    bank_burst();
     set_period('{14, -1, -1, -1, -1, -1}, 0);
     streams[14].active = 1;
     while (model.stored[0].size() > 0) cycles(1);
@@ -1360,6 +1385,10 @@ module fxs_tb;
     streams[3].plan(9, PLAN_BAD_CRC);
     streams[3].plan(10, PLAN_C, 0);
     for (int f = 12; f <= 16; f++) streams[3].plan(f, PLAN_MISS);
+
+    // A marker at position 4 while locked must be ignored, also when the
+    // context comes from the beat just ahead
+    streams[3].plan(19, PLAN_STRAY_MARKER);
     streams[3].plan(21, PLAN_SPACING, 64);
     set_period('{3}, 0);
     traffic_on = 1;
@@ -1383,6 +1412,7 @@ module fxs_tb;
     streams[4].plan(5, PLAN_CA, 1);
     streams[4].plan(6, PLAN_C, 1);
     for (int f = 8; f <= 12; f++) streams[4].plan(f, PLAN_MISS);
+    streams[4].plan(15, PLAN_STRAY_MARKER);
     set_period('{3, 4}, 0);
     while (streams[4].frame < 16) begin
       cycles(100);
@@ -1605,7 +1635,68 @@ module fxs_tb;
     progress($sformatf("%0d rounds cancelled or discarded by flushes", scoreboard.cancelled));
     expect_true(model.overflow_count >= 1 && model.misalign_count >= 1 && model.flush_count >= 3,
                 "overflow, disables and misalignment seen");
+    flush_behind_lower_discards();
     flush_against_skew();
+  endtask
+
+  // Flush of fifteen aligning members, each waiting for lower discards
+  // Instance 15 is a silent member, so group 6 never aligns and every other
+  // member holds its frame-start round and the rounds behind it. Disabling
+  // instance 15 flushes the group, and the discards go lowest instance first.
+  // Each member thus waits with a flagged round at its head and must still
+  // discard all that it held. Instance 1 sends its next frame-start round
+  // right behind the disable, so that round reaches the queue while the
+  // rounds ahead of it still wait, and it must be kept.
+  task automatic flush_behind_lower_discards();
+    int slots[$];
+    int released[INSTANCES];
+    int waited;
+    int last_beats;
+    bit holding;
+    progress("flush of fifteen aligning members behind lower discards");
+    start_run();
+    for (int i = 0; i < 16; i++) configure(i, 6, 2 * i + 1, 20'h6F1F6);
+    settle();
+    for (int i = 0; i < 15; i++) open_stream(i, 3, 20'h6F1F6, 2 * i + 1);
+    for (int i = 0; i < 15; i++) slots.push_back(i);
+    slots.push_back(-1);
+    set_period(slots, 0);
+    traffic_on = 1;
+
+    // Let every sender hold its frame-start round and two more
+    holding = 0;
+    for (waited = 0; !holding && waited < 6000; waited++) begin
+      cycles(1);
+      holding = 1;
+      for (int i = 0; i < 15; i++) if (model.stored[i].size() < 3) holding = 0;
+    end
+    expect_true(holding, "fifteen members hold their frame-start round and two more");
+    traffic_on = 0;
+    cycles(20);
+
+    // Bring instance 1 to the end of a frame, then disable instance 15
+    while (streams[1].beats_to_flag() > 2) begin
+      void'(offer_beat(1));
+      cycles(1);
+    end
+    cycles(10);
+    for (int i = 0; i < 15; i++) released[i] = scoreboard.out_count[i];
+    progress($sformatf("instance 15 leaves; instances 0 and 1 hold %0d and %0d rounds, %0d beats to the next flag",
+                       model.stored[0].size(), model.stored[1].size(), streams[1].beats_to_flag()));
+    raw_queue.push_back(make_command(OP_REG_WRITE, 15, REG_CTRL, 32'h60));
+    last_beats = streams[1].beats_to_flag();
+    repeat (last_beats) void'(offer_beat(1));
+    cycles(100);
+
+    // Realign and release
+    traffic_on = 1;
+    wait_until_aligned('{6});
+    cycles(600);
+    quiesce();
+    for (int i = 0; i < 15; i++) begin
+      expect_true(scoreboard.out_count[i] > released[i],
+                  $sformatf("instance %0d released rounds after the flush", i));
+    end
   endtask
 
   // Flush of a large group while a small group holds the legal skew
@@ -1789,6 +1880,51 @@ module fxs_tb;
     probe_after_reset(label);
   endtask
 
+  // Reset while leaving shift with scan_clk stopped
+  // rst_n clears the scan side of the test mux at once in functional mode, so
+  // core_clk must come up on clk_hi although scan_clk never sees the select
+  // change. The scan_clk domain stays in reset until its clock runs again.
+  task automatic reset_leaving_shift_scan_stopped();
+    progress("rst_n falls while leaving shift with scan_clk stopped");
+    cycles(4);
+    switching = 1;
+    clock_running[2] = 0;
+    #($urandom_range(1000, 2000) / 1000.0 * PERIOD_SCAN_NS);
+    test_mode = 1'b0;
+    rate_sel = 1'b0;
+    #($urandom_range(100, 3000) / 1000.0);
+    enter_reset();
+    #(RESET_LOW_NS);
+    mode = 0;
+    leave_reset();
+    switching = 0;
+    probe_after_reset("hi after leaving shift, scan_clk stopped");
+    clock_running[2] = 1;
+    #(4.0 * PERIOD_SCAN_NS);
+    unloaded_latency_nop();
+  endtask
+
+  // Reset at the request of a switch into shift, rising 2.65 ns before a
+  // falling edge of scan_clk
+  // The first beat is offered from that edge, and the low phase of scan_clk
+  // that follows spans the cycles in which the clk_hi side would restart, so
+  // a core_clk edge from that side after the reset would take the beat twice.
+  task automatic reset_entering_shift_before_edge();
+    string label;
+    label = "shift, rst_n at the request and rising 2.65 ns before scan_clk falls";
+    progress($sformatf("rst_n falls with the switch into shift (%s)", label));
+    switching = 1;
+    @(negedge scan_clk);
+    #(PERIOD_SCAN_NS - 2.6495);
+    test_mode = 1'b1;
+    enter_reset();
+    #(RESET_TEST_NS);
+    mode = 2;
+    leave_reset();
+    switching = 0;
+    probe_after_reset(label);
+  endtask
+
   task automatic reset_traffic_setup();
     init_calendars();
     configure(0, 2, 3, 20'h2A2A2);
@@ -1896,6 +2032,8 @@ module fxs_tb;
     read_back_registers(0, 2);
     reset_in_traffic("capture mode, data flowing");
     read_back_registers(0, 6);
+    reset_leaving_shift_scan_stopped();
+    reset_entering_shift_before_edge();
     switch_clock(0);
 
     progress("resets in every cycle of a rate switch");
