@@ -63,15 +63,24 @@ export SETUP_SLACK_MARGIN = 10
 
 # CTS stage
 
-# Build the tree of SLVT buffers, which take about a fifth off the insertion
-# delay of an LVT tree at SS
-export CTS_BUF_LIST = BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL
+# Build the tree of SLVT cells, which take about a fifth off the insertion
+# delay of an LVT tree at SS. Inverters beside the large buffers let the tree
+# builder end branches on inverter pairs, whose edges cancel where a buffer
+# lengthens the high phase. On run 17's placement this took 17 ps off the
+# insertion delay and 4 ps off the longest high phase (see *Clock tree after
+# the denser grid*). BUFx4 to BUFx8 are left out. BUFx4 and BUFx8 stretch
+# the high phase most in place, and the list without them gave the shortest
+# tree.
+export CTS_BUF_LIST = INVx4_ASAP7_75t_SL INVx6_ASAP7_75t_SL INVx8_ASAP7_75t_SL INVx11_ASAP7_75t_SL INVx13_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL
 export PRE_CTS_TCL = $(FXS_FLOW)/pre_cts.tcl
 
 # Port budgets count from the built tree, so timing is repaired after it by the hook
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FXS_FLOW)/post_cts.tcl
-export HOLD_SLACK_MARGIN = 10
+# Repair hold with a margin of 15 ps. At 10 ps the flow's routed hold of
+# run 18d read +4.1 ps and sign-off read -2.8 ps on a scan path into a late
+# gated branch.
+export HOLD_SLACK_MARGIN = 15
 
 # Final stage
 export PRE_FINAL_REPORT_TCL = $(FXS_FLOW)/layer_rc.tcl

@@ -190,7 +190,8 @@ the fix of STATUS bit 10 and the denser power grid (*Static IR drop of the
 power grid*), lost both again: 73.7 ps of skew and 478.3 ps of insertion at
 SS. The grid adds M7 straps over the centre column, where the tree's root
 sits, and M6 and M7 straps over the small macros; whether those or the new
-placement moved the tree has not been found.
+placement moved the tree is traced in *Clock tree after the denser grid*,
+where run 18d meets both limits again on run 17's placement.
 
 The low phase in hi still misses. Over the 28,622 sinks of var-15 at SS the
 high phase lies between 356.9 and 368.4 ps, with a median of 362.0 ps, so the

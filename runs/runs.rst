@@ -27,6 +27,12 @@ run 14      b3d182f                        GDS, sign-off +32.5         0        
 run 15      new outline 567.2 x 126.1      GDS, sign-off +14.5 (min)   0         met       +7.5      none       0   19,310
 run 16      92011d8, SLVT clock path       GDS, sign-off met (72/72)   0         met       met       none       0   19,086
 run 17      83afc6b, denser grid           GDS, sign-off +14.0 (min)   0         met       +5.7      none       0   19,415
+run 18a     run 17, mixed SLVT tree list   GDS           +28.3 (flow)  0         not taken +6.8 flow none       0   19,346
+run 18b     18a, tree rule, skew 40 ps     GDS           +6.8 (flow)   0         not taken not taken none       0   19,835
+run 18c     18a, skew limit 50 ps          GDS           +16.6 (flow)  0         not taken not taken none       0   19,217
+run 18d     18a, SLVT ICGx4DC core gates   GDS           +43.4 (flow)  0         not taken +4.1 flow none       0   19,434
+run 18e     18d, mux cells trimmed         GDS           +49.5 (flow)  0         not taken +1.4 flow none       0   19,515
+run 18f     18d, hold margin 15 ps         GDS, sign-off +24.6         0         +163.4    +3.5 (FF) none       0   19,703
 =========== ============================== ============= ============= ========= ========= ========= ========== === =============
 
 Hold at placement is with ideal clocks. The place-2 and place-3 rows differ
@@ -79,6 +85,15 @@ meets the IR-drop limit. Its clock tree came out worse than run 16's (skew
 17 the placement repair put a CKINVDCx16 on a scan chain, which the floorplan
 check did not follow until it was taught to trace clock inverters as well.
 
+Runs 18a to 18e keep run 17's placement and change only the clock tree
+stage (*Clock tree after the denser grid*). Their setup and hold are the
+flow's final report, with both corners loaded, except for run 18f, whose
+row is sign-off's slack group. Run 18f meets the skew and insertion limits
+at every corner in both modes (54.4 ps and 429.6 ps at SS) and is the
+layout of record. Its core_clk low phase in hi, 342.0 ps at SS, still
+misses. On run 18d sign-off found one scan path 2.8 ps short of hold at FF,
+which the hold margin of 18f mends.
+
 Run 8's IR drop in sign-off was 15.2% on VDD and 17.3% on VSS at the context
 memories, with one 1.6 um source point per bump on a 50 um grid; the median
 drop of the cells was 4%. The analysis now feeds each bump over its pad, on a
@@ -89,6 +104,7 @@ Records of the runs that decided something:
 - *Trial route of the first netlist*
 - *Placement timing of the strip broadcasts*
 - *Clock tree rounds*
+- *Clock tree after the denser grid*
 - *Setup repair at placement*
 - *Sign-off of run 14*
 - *Power in hi and lo*
