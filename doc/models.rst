@@ -280,10 +280,15 @@ contents and CAL_WRITE, and more than one instance.
 Results
 =======
 
-The figures below were made with ``murphi/run.sh`` with two threads, two runs
-at a time on a shared machine, from the deskew model that follows the RTL's
-candidate rows and flush timing and from the calendar model after the
-calendar fix. Runs that end at an error stop at the first one found, and
+The figures below were made with ``murphi/run.sh`` with two threads, two or
+three runs at a time on a shared machine, from the deskew model that follows
+the RTL's candidate rows, flush timing and flush order (AFTER_IDLE) and from
+the calendar model after the calendar fix. deskew_overflow is the longest
+run: with two threads and three runs beside two layout runs it reached the
+time limit of 300 s, and alone with three threads
+(``MODEL_THREADS=3 murphi/run.sh deskew_overflow``) it passed in 261 s. The
+runs of READS_FIRST and RESERVED_SLOT were made before the flush order
+changed and were not repeated, since only the default changed. Runs that end at an error stop at the first one found, and
 with two threads that can differ between runs (deskew_no_bypass names either
 the round count or the frame-start flag).
 
@@ -296,28 +301,28 @@ the round count or the frame-start flag).
      - Seconds
      - Outcome
    * - deskew_legal
-     - 1,291,802
-     - 110
+     - 2,018,450
+     - 161
      - pass
    * - deskew_legal_cfg
-     - 943,345
-     - 80
+     - 1,871,233
+     - 144
      - pass
    * - deskew_no_rule4
-     - 1,196,886
-     - 117
+     - 1,824,896
+     - 144
      - pass
    * - deskew_overflow
-     - 2,999,044
-     - 233
+     - 5,792,349
+     - 261
      - pass
    * - deskew_legal_wait4
-     - 393,219
-     - 32
+     - 387,539
+     - 24
      - group with work waits too long for the grant slot
    * - deskew_short_bank
-     - 376,761
-     - 21
+     - 527,593
+     - 30
      - write into a full bank under legal traffic
    * - deskew_pattern
      - 79
@@ -332,16 +337,16 @@ the round count or the frame-start flag).
      - 0
      - overflow under legal traffic
    * - deskew_no_bypass
-     - 1,413
+     - 1,397
      - 0
      - frame-start flag lost in the context bypass
    * - deskew_free_at_grant
-     - 100,078
-     - 5
+     - 106,580
+     - 4
      - read of a free row
    * - deskew_no_cancel
-     - 690,038
-     - 37
+     - 822,191
+     - 43
      - read of a flushed group left the pipeline
    * - deskew_reads_first
      - 1,969,300
@@ -355,13 +360,13 @@ the round count or the frame-start flag).
      - 1,900,822
      - 125
      - pass
-   * - deskew_after_idle
-     - 2,018,450
-     - 166
+   * - deskew_discards_first
+     - 1,291,802
+     - 105
      - pass
-   * - deskew_after_idle_overflow
-     - 1,891,077
-     - 128
+   * - deskew_discards_first_overflow
+     - 1,693,512
+     - 110
      - pass
    * - deskew_reserved_slot
      - 2,541,280
@@ -454,7 +459,8 @@ the skew16 and bankcase runs report the peak of each bank.
 Discards go ahead of ready reads
 --------------------------------
 
-In the order of the specification, discards take the slot before any read,
+In the order of the first freeze (DISCARDS_FIRST), discards take the slot
+before any read,
 and rule 4 counts the rows of discards in flight. While one group aligns,
 another group with a ready read waits 4 cycles under legal traffic
 (deskew_legal_wait4), and no longer during an overflow (deskew_overflow). The
@@ -470,15 +476,17 @@ Instance 2 aligns in cycle 9. Group 0 discards its unflagged rounds in cycles
 count of bank 0 still holds the two discarded rows. At full size a flush
 discards every round its group holds, up to about 350, one a cycle and ahead
 of every read, while the other groups go on receiving a round every 18 cycles
-an instance. The flush run with ``+flushskew`` shows the overflow that
-follows (review finding T2).
+an instance. The flush run of the testbench showed the overflow that
+follows on the RTL of the first freeze (review finding T2), and the order
+was changed to AFTER_IDLE below.
 
 Other flush orders
 ------------------
 
-FLUSH_ORDER selects the order of discards and reads. DISCARDS_FIRST, the
-default, follows the specification and the RTL. The other settings are
-candidates for the change that T2 needs, and none of them is in the RTL.
+FLUSH_ORDER selects the order of discards and reads. AFTER_IDLE, the
+default, follows the specification and the RTL since the fix of T2.
+DISCARDS_FIRST is the order of the first freeze, and the other settings were
+candidates for the change.
 
 .. list-table::
    :header-rows: 1
@@ -493,11 +501,16 @@ candidates for the change that T2 needs, and none of them is in the RTL.
      - Pass, legal (deskew_reads_first) and past the legal bounds
        (deskew_reads_first_overflow). A group still waits 4 cycles
        (deskew_reads_first_wait4).
-   * - AFTER_IDLE
+   * - AFTER_IDLE (RTL)
      - A discard takes the slot, round robin over the instances, only in a
        cycle after one in which no engine had a read request.
-     - Pass, legal (deskew_after_idle) and past the legal bounds
-       (deskew_after_idle_overflow).
+     - Pass, legal (deskew_legal, deskew_legal_cfg, deskew_no_rule4) and
+       past the legal bounds (deskew_overflow).
+   * - DISCARDS_FIRST
+     - Any pending discard takes the slot, lowest instance first.
+     - Pass, legal (deskew_discards_first) and past the legal bounds
+       (deskew_discards_first_overflow). A group waits 4 cycles
+       (deskew_legal_wait4).
    * - RESERVED_SLOT
      - One cycle in READ_PERIOD (2 in the runs) is kept for reads, with
        discards taking a slot that no read takes. The other cycles follow

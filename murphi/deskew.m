@@ -48,17 +48,18 @@ const
   PERIOD: 4;
 
   -- Order of discards and reads in the grant slot
-  -- DISCARDS_FIRST is the order of the specification: any pending discard
-  -- takes the slot, lowest instance first. READS_FIRST lets a granted read go
-  -- ahead and takes discards round robin over the instances. AFTER_IDLE takes
-  -- a discard, round robin, only in a cycle after one in which no engine
-  -- asked for a read. RESERVED_SLOT keeps one cycle in READ_PERIOD for reads
-  -- and otherwise follows DISCARDS_FIRST.
+  -- AFTER_IDLE is the order of the specification: a discard, round robin
+  -- over the instances, takes the slot only in a cycle after one in which no
+  -- engine asked for a read. DISCARDS_FIRST is the order of the first freeze:
+  -- any pending discard takes the slot, lowest instance first. READS_FIRST
+  -- lets a granted read go ahead and takes discards round robin.
+  -- RESERVED_SLOT keeps one cycle in READ_PERIOD for reads and otherwise
+  -- follows DISCARDS_FIRST.
   DISCARDS_FIRST: 0;
   READS_FIRST: 1;
   AFTER_IDLE: 2;
   RESERVED_SLOT: 3;
-  FLUSH_ORDER: DISCARDS_FIRST;
+  FLUSH_ORDER: AFTER_IDLE;
   READ_PERIOD: 2;
 
   -- design switches, changed only to show that a check fails
