@@ -1,0 +1,8 @@
+# Clock tree estimates from the extraction rules
+
+# Run the project's hook, then let the tree builder's wire estimates follow
+# the kit's extraction rules, so that it balances the branches on the delays
+# that extraction will give them.
+source [file join [file dirname [file normalize [info script]]] .. flow pre_cts.tcl]
+set_extraction_rules_file -flow $::env(PLATFORM_DIR)/rcx_patterns.rules
+puts "cts_estimate: wire estimates follow [file tail $::env(PLATFORM_DIR)]/rcx_patterns.rules"
