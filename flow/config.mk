@@ -72,7 +72,15 @@ export SETUP_SLACK_MARGIN = 10
 # the high phase most in place, and the list without them gave the shortest
 # tree.
 export CTS_BUF_LIST = INVx4_ASAP7_75t_SL INVx6_ASAP7_75t_SL INVx8_ASAP7_75t_SL INVx11_ASAP7_75t_SL INVx13_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL
-export PRE_CTS_TCL = $(FXS_FLOW)/pre_cts.tcl
+# The hook before the tree runs flow/pre_cts.tcl and takes the tree
+# builder's wire estimates from the kit's extraction rules (tools/).
+export PRE_CTS_TCL = $(FXS_ROOT)/tools/cts_estimate.tcl
+
+# Give every level above the registers double width and spacing, so that
+# the routed trunk follows the estimate. Repeaters may stand up to 120 um
+# apart: 120 um of M6 costs about 15 ps of wire delay, less than a stage.
+# CTS_ARGS replaces the flow's own arguments, so they are repeated here.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -distance_between_buffers 120 -apply_ndr full -buf_list {$(CTS_BUF_LIST)}
 
 # Port budgets count from the built tree, so timing is repaired after it by the hook
 export SKIP_CTS_REPAIR_TIMING = 1
