@@ -33,6 +33,16 @@ run 18c     18a, skew limit 50 ps          GDS           +16.6 (flow)  0        
 run 18d     18a, SLVT ICGx4DC core gates   GDS           +43.4 (flow)  0         not taken +4.1 flow none       0   19,434
 run 18e     18d, mux cells trimmed         GDS           +49.5 (flow)  0         not taken +1.4 flow none       0   19,515
 run 18f     18d, hold margin 15 ps         GDS, sign-off +24.6         0         +163.4    +3.5 (FF) none       0   19,703
+run 19a     3028583, run 18f's tree        GDS           -23.6 (flow)  -0.07     not taken not taken not taken  -   not taken
+run 19b     19a, skew limit 30 ps          GDS           -9.3 (flow)   not taken not taken not taken not taken  -   not taken
+run 19c     19a, repeaters 120 um          GDS           +22.3 (flow)  0         not taken not taken not taken  -   not taken
+run 19d     19c, clusters 40 x 60 um       GDS           -28.2 (flow)  not taken not taken not taken not taken  -   not taken
+run 19e     19c, rule on every level       GDS           -12.8 (flow)  not taken not taken not taken not taken  -   not taken
+run 19f     19c, clusters 40 um            GDS           +13.0 (flow)  0         not taken not taken not taken  -   not taken
+run 19g     19c, rule estimates            GDS           +25.2 (flow)  0         not taken not taken not taken  -   not taken
+run 19h     19a, rule estimates            GDS           +29.4 (flow)  0         not taken not taken not taken  -   not taken
+run 19i     19h, rule on every level       GDS           +14.4 (flow)  0         not taken not taken not taken  -   not taken
+run 19      3b09bf5                        GDS, sign-off +34.6 (flow)  0         met       see note  none       0   19,636
 =========== ============================== ============= ============= ========= ========= ========= ========== === =============
 
 Hold at placement is with ideal clocks. The place-2 and place-3 rows differ
@@ -94,6 +104,10 @@ layout of record. Its core_clk low phase in hi, 342.0 ps at SS, still
 misses. On run 18d sign-off found one scan path 2.8 ps short of hold at FF,
 which the hold margin of 18f mends.
 
+Runs 19a to 19i keep the placement of the flush fix and change only the
+clock tree stage (*Clock tree rounds of run 19*). Run 19 is the layout of
+record; its sign-off figures are in *Sign-off of run 19*.
+
 Run 8's IR drop in sign-off was 15.2% on VDD and 17.3% on VSS at the context
 memories, with one 1.6 um source point per bump on a 50 um grid; the median
 drop of the cells was 4%. The analysis now feeds each bump over its pad, on a
@@ -108,3 +122,4 @@ Records of the runs that decided something:
 - *Setup repair at placement*
 - *Sign-off of run 14*
 - *Power in hi and lo*
+- *Clock tree rounds of run 19*
