@@ -140,10 +140,12 @@ the clock and reset simulation by their own names.
        assumption.
      - ``make clock-report`` (``scripts/clock_report.tcl``), both phases at
        every core_clk sink and corner, hi and lo. ``make function-sim``
-       (clockswitch, resettransfer) for the switching. Open: the switching
+       (clockswitch, resettransfer) for the switching, and ``make
+       switch-sdf`` on the routed netlist. Open: the zero-delay switching
        simulation keeps both phases at 354 ps or more, but the routed tree
-       of run 14 gives 350.9 ps high and 340.5 ps low in hi at SS (see
-       *Requena-FXS layout measurements*).
+       of run 19 gives 355.7 ps high and 339.1 ps low in hi at SS. Every
+       tree tried spreads the high phase over 11 to 14 ps between sinks
+       (*Clock tree after the denser grid*, *Clock tree rounds of run 19*).
    * - S1
      - Under the rules of R1, one group with beats in slots 1 to 16 of each
        18-cycle period, two members 22 rounds behind and a PHY order by slot.

@@ -43,7 +43,7 @@ outline and the pin shapes are those of the routed layout of run 17.
 Placement by unit
 -----------------
 
-The picture shows the routed layout of run 17. The standard cells are
+The picture shows the routed layout of run 19. The standard cells are
 coloured by the unit that holds them, and the clock tree above its leaf
 buffers, with the clock muxes of ``u_clock``, is drawn in yellow. The 27
 macros are the hatched boxes, the payload pairs along the middle and the meta,
@@ -51,7 +51,7 @@ calendar and context memories in the center column. ``make picture-units``
 draws it from the final DEF.
 
 .. image:: images/place_units.png
-   :alt: Routed layout of run 17 with the cells coloured by unit: u_input
+   :alt: Routed layout of run 19 with the cells coloured by unit: u_input
          along the south edge, u_deskew mostly east of the center column,
          u_scheduler, u_demux and u_config mostly west of it, and the clock
          tree spreading from the south center
@@ -483,7 +483,7 @@ duty-cycle error at the port comes straight out of it, so an error in PLL A or
 in the route to the port must be reported back, and the phase check is then
 repeated with the real figure. ``clk_lo`` has a margin of over 120 ps.
 
-On run 17 the shortest low phase at ``core_clk`` in hi is 336.8 ps at SS,
+On run 19 the shortest low phase at ``core_clk`` in hi is 339.1 ps at SS,
 below the 350 ps limit, with a 50% duty cycle at the port (see Known limits
 and open items).
 
@@ -493,8 +493,8 @@ Insertion delay
 The specification limits the insertion delay and skew of the tree in both
 rates (section Clock muxes), so that the PCS and MAC slices can match this
 block's insertion. The port budgets below rely on that match. The table gives
-the rising-edge arrival at the 28,622 clock sinks of ``core_clk`` (28,591
-register and 31 macro clock pins), counted from the clock port through both
+the rising-edge arrival at the 28,638 clock sinks of ``core_clk`` (28,607
+register and 31 macro clock pins on run 19), counted from the clock port through both
 muxes and the tree. The earliest arrival carries the 5% early derate, and the
 latest and the mean carry the 5% late derate. Skew is the larger spread of the
 late and of the early arrivals.
@@ -511,42 +511,42 @@ late and of the early arrivals.
      - Skew (ps)
    * - hi
      - SS
-     - 341.3
-     - 427.1
-     - 478.3
-     - 73.7
+     - 311.5
+     - 390.2
+     - 409.0
+     - 35.8
    * - hi
      - TT
-     - 261.7
-     - 327.2
-     - 367.2
-     - 59.1
+     - 244.0
+     - 304.0
+     - 322.0
+     - 30.9
    * - hi
      - FF
-     - 218.7
-     - 273.8
-     - 308.9
-     - 53.7
+     - 206.7
+     - 258.9
+     - 280.3
+     - 35.0
    * - lo
      - SS
-     - 338.5
-     - 424.7
-     - 475.9
-     - 73.7
+     - 306.9
+     - 385.8
+     - 404.6
+     - 35.8
    * - lo
      - TT
-     - 259.1
-     - 324.8
-     - 364.7
-     - 59.1
+     - 240.3
+     - 300.4
+     - 318.4
+     - 30.9
    * - lo
      - FF
-     - 216.2
-     - 271.4
-     - 306.4
-     - 53.7
+     - 203.5
+     - 255.8
+     - 277.2
+     - 35.0
 
-The figures are those of ``make clock-report`` on run 17, which reads the
+The figures are those of ``make clock-report`` on run 19, which reads the
 parasitics of the final layout at every corner. The mean is taken from the
 same report's arrival at each sink. The two rates share the tree after the
 rate mux and differ only in its input, so their figures differ by less
@@ -1102,7 +1102,7 @@ a reference of your own at that arrival.
 Known limits and open items
 ===========================
 
-The block is not signed off. The items below are open on run 17, and each
+The block is not signed off. The items below are open on run 19, and each
 stands in ``signoff/pending`` under the key given, with its figure.
 
 .. list-table::
@@ -1113,34 +1113,23 @@ stands in ``signoff/pending`` under the key given, with its figure.
      - Figure
      - Limit
      - Source
-   * - ``clock_insertion``
-     - 478.3 ps at SS in hi, 475.9 ps in lo (367.2 ps at TT, 308.9 ps at FF)
-     - 450 ps
-     - ``make clock-report``, run 17. Run 16, on the grid before the
-       present one, gave 418.0 ps.
-   * - ``clock_skew``
-     - 73.7 ps at SS (59.1 ps at TT, 53.7 ps at FF)
-     - 60 ps
-     - ``make clock-report``, run 17. Run 16 gave 44.0 ps.
    * - ``core_clk_phase``
-     - Low phase in hi 336.8 ps at SS and 339.7 ps at TT. The high phase,
-       357.6 ps, is met.
+     - Low phase in hi 339.1 ps at SS, 338.7 ps at TT and 339.4 ps at FF.
+       The high phase, 355.7 ps at SS, is met.
      - 350 ps
-     - ``make clock-report``, run 17.
-   * - ``flush_skew``
-     - A flush of 273 rounds in a group of fourteen overflows the leader of a
-       group of two held at 294 ns of skew, 240 cycles after the disable, and
-       six members of the flushing group overflow too.
-     - No beat dropped within the legal skew
-     - ``make bench BENCH_TESTS=flush BENCH_OPTIONS=+flushskew`` on the
-       frozen RTL.
+     - ``make clock-report``, run 19.
+   * - ``switch_sdf``
+     - Low phase at the clock sinks in steady hi running, in the switching
+       simulation with the routed delays. The switches themselves meet
+       their phase and time limits.
+     - 350 ps
+     - ``make switch-sdf`` (see *Clock switching on the routed netlist*).
 
-The three clock items matter at the chip boundary. The PCS and MAC slices
-must match an insertion that is over its limit at SS, and the low phase in hi
-misses even with a perfect duty cycle at ``clk_hi``, so no margin is left for
-a duty-cycle error of PLL A. Until the flush item is closed, avoid disabling
-an instance of a large group while another group runs near the full legal
-skew, because the flush can overflow the leader of that other group.
+Both items are the same miss at the chip boundary. The low phase in hi misses
+even with a perfect duty cycle at ``clk_hi``, so no margin is left for a
+duty-cycle error of PLL A. Skew and insertion meet their limits at every
+corner in both rates on run 19, so the PCS and MAC slices can be balanced to
+the insertion table above.
 
 The block has these further limits:
 
