@@ -235,3 +235,38 @@ Not covered
 - The macro clock pins rest on typical-only views (estimates).
 - No reset was given during a switch on the netlist. That case runs on the
   RTL only (resettransfer).
+
+Run 19
+------
+
+The same targets were run on the final netlist of run 19 (commit 3b09bf5,
+RTL of 3028583) with the extraction of its whole sign-off run::
+
+    make switch-sdf SPEF_SS=build/signoff/fxs/parasitics/SS.spef \
+      SPEF_FF=build/signoff/fxs/parasitics/FF.spef
+
+``runs/clock-switch-sdf.csv`` now holds the 384 switches of run 19; the
+tables above are those of run 17. Every switch again ended within the limit
+at every offset, with no phase shorter than in steady running. The low phase
+at the sinks in steady hi running still misses, by less than on run 17,
+because the tree of run 19 spreads the high phase less. Phases in ps,
+high/low, shortest over the 32 offsets.
+
+====== ================ ============ ============ ============ ============ ======= ===========
+Corner Switch           core_clk     Root         Nearest      Farthest     Time ns Slow cycles
+====== ================ ============ ============ ============ ============ ======= ===========
+SS     hi to lo         350.7/358.5  350.1/359.1  362.2/347.0  361.4/347.9  5.072   5.38
+SS     lo to hi         350.7/358.5  350.1/359.1  362.2/347.0  361.4/347.9  5.053   5.36
+SS     hi into shift    350.7/358.5  350.1/359.1  362.2/347.0  361.4/347.9  15.579  3.12
+SS     shift out to hi  350.7/358.5  350.1/359.1  362.2/347.0  361.4/347.9  17.046  3.41
+SS     lo into shift    468.2/475.2  467.6/475.8  479.7/463.7  478.9/464.5  15.752  3.15
+SS     shift out to lo  468.2/475.2  467.6/475.8  479.7/463.7  478.9/464.5  17.458  3.49
+FF     hi to lo         352.2/357.0  352.1/357.1  361.2/348.0  362.1/347.1  5.024   5.33
+FF     lo to hi         352.2/357.0  352.1/357.1  361.2/348.0  362.1/347.1  5.004   5.30
+FF     hi into shift    352.2/357.0  352.1/357.1  361.2/348.0  362.1/347.1  15.552  3.11
+FF     shift out to hi  352.2/357.0  352.1/357.1  361.2/348.0  362.1/347.1  16.997  3.40
+FF     lo into shift    469.8/473.6  469.7/473.7  478.8/464.6  479.6/463.8  15.724  3.14
+FF     shift out to lo  469.8/473.6  469.7/473.7  478.8/464.6  479.6/463.8  17.409  3.48
+====== ================ ============ ============ ============ ============ ======= ===========
+
+The planted faults were not run again on run 19.
