@@ -572,62 +572,6 @@ caught 30 of 30 mutants over all modules and 20 of 20 in control logic, and
 held no mutant of rule 2's compare. The second caught 26 of 30 and 18 of 20,
 at the bars, and held one such mutant, the match of ``3'd6`` stuck at 1 in
 the compare for a cycle without a write. The bank fill caught it at its first
-
-The sign-off configuration plants five faults of the design's own hazards, one
-at a time, in a copy of the project. Each is a patch of ``rtl/`` under
-``tests/faults/`` and names the check, or the command, that must fail on it
-while passing on the clean copy. You run them with ``signoff run
-signoff/fxs.toml --only faults``, which took 12 minutes on three cores.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 22 30 20 28
-
-   * - Patch
-     - Fault
-     - Caught by
-     - Seen failing
-   * - ``deskew_bank_collision``
-     - A new round is stored in the bank that the granted read is using
-     - bench, bankcase
-     - all 12 runs, first at the assertion that no meta macro is read and
-       written in one cycle
-   * - ``calendar_select_lost``
-     - The location queue stores every round as calendar A
-     - bench, calswitch
-     - config, overhead, calswitch and backtoback, at the assertion that the
-       queue head equals its stored entry
-   * - ``context_bypass_one``
-     - The context read bypasses the update in cycle 4 only, not the one in
-       cycle 5
-     - bench, backtoback
-     - 9 of 12 runs, at register reads and data beats that differ from the
-       model and rounds skipped at the output
-   * - ``clock_mux_enable_on``
-     - Each clock mux holds the enable of its second clock on while that side
-       is in reset
-     - ``make function-sim``
-     - all 5 runs, with ``core_clk`` low phases of 67 ps and edges from a
-       clock that was not selected
-   * - ``sync_stage_removed``
-     - Every two-flop synchronizer loses its first stage
-     - crossings, synchronizer of the clock mux flags
-     - the running flag of one mux side reaches the other side through a
-       single flop, which drives that side's clock gate
-
-The bench caught the first two at assertions of the RTL. In the simulator
-without the assertions, the same two copies still fail bankcase and workload
-(bank collision) and calswitch (calendar select) at the scoreboard, on data
-beats that the model does not expect.
-
-The crossing check reads the netlist of the layout. For the last fault the
-patched RTL is synthesized and written as an unplaced DEF in its place (``make
-synth-def``). That netlist has no scan flops, so the check also searches shift
-mode, where the synchronous resets of the core count as crossings of
-``rst_n``. The clean netlist fails that reset item as well, so the fault names
-only the synchronizer item, which passes on the clean synthesized netlist and
-on the final one.
-=======
 check. The six survivors of that draw are answered in the next section.
 
 Mutant survivors
@@ -753,4 +697,59 @@ branches, as before, and the twelve bench runs took 11.2 s together in the
 sign-off bench (``--only bench``, run alone), against 12.9 s before.
 
 Design faults in sign-off
-==================
+=========================
+
+The sign-off configuration plants five faults of the design's own hazards, one
+at a time, in a copy of the project. Each is a patch of ``rtl/`` under
+``tests/faults/`` and names the check, or the command, that must fail on it
+while passing on the clean copy. You run them with ``signoff run
+signoff/fxs.toml --only faults``, which took 12 minutes on three cores.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 30 20 28
+
+   * - Patch
+     - Fault
+     - Caught by
+     - Seen failing
+   * - ``deskew_bank_collision``
+     - A new round is stored in the bank that the granted read is using
+     - bench, bankcase
+     - all 12 runs, first at the assertion that no meta macro is read and
+       written in one cycle
+   * - ``calendar_select_lost``
+     - The location queue stores every round as calendar A
+     - bench, calswitch
+     - config, overhead, calswitch and backtoback, at the assertion that the
+       queue head equals its stored entry
+   * - ``context_bypass_one``
+     - The context read bypasses the update in cycle 4 only, not the one in
+       cycle 5
+     - bench, backtoback
+     - 9 of 12 runs, at register reads and data beats that differ from the
+       model and rounds skipped at the output
+   * - ``clock_mux_enable_on``
+     - Each clock mux holds the enable of its second clock on while that side
+       is in reset
+     - ``make function-sim``
+     - all 5 runs, with ``core_clk`` low phases of 67 ps and edges from a
+       clock that was not selected
+   * - ``sync_stage_removed``
+     - Every two-flop synchronizer loses its first stage
+     - crossings, synchronizer of the clock mux flags
+     - the running flag of one mux side reaches the other side through a
+       single flop, which drives that side's clock gate
+
+The bench caught the first two at assertions of the RTL. In the simulator
+without the assertions, the same two copies still fail bankcase and workload
+(bank collision) and calswitch (calendar select) at the scoreboard, on data
+beats that the model does not expect.
+
+The crossing check reads the netlist of the layout. For the last fault the
+patched RTL is synthesized and written as an unplaced DEF in its place (``make
+synth-def``). That netlist has no scan flops, so the check also searches shift
+mode, where the synchronous resets of the core count as crossings of
+``rst_n``. The clean netlist fails that reset item as well, so the fault names
+only the synchronizer item, which passes on the clean synthesized netlist and
+on the final one.

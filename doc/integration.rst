@@ -1102,8 +1102,10 @@ a reference of your own at that arrival.
 Known limits and open items
 ===========================
 
-The block is not signed off. The items below are open on run 19, and each
-stands in ``signoff/pending`` under the key given, with its figure.
+The whole sign-off run of run 19 ends in SIGNOFF PASS (*Sign-off of run
+19*). The sign-off command does not judge the project's own clock targets,
+and the items below are open on run 19. Each stands in ``signoff/pending``
+under the key given, with its figure.
 
 .. list-table::
    :header-rows: 1
@@ -1146,10 +1148,6 @@ The block has these further limits:
   release, and the constraints assume the release of Scan test, step 3.
 - The clock report covers hi and lo only. The insertion of ``scan_clk`` in
   shift is given only by the shift timing models.
-- Of the sign-off command's groups, lock, design, bench, placement, grid,
-  macros, parasitics, electrical, slack, routing, ir and drc have been run on
-  run 17, with the constraint checks on its placed layout. The others, among
-  them lvs, crossings, antenna, power and gatesim, have not.
 - The IR-drop figures hold only for the bump sites in Power and IR drop.
 - The mode constraints source the SDC helper of the sign-off installation
   (see Hand-off views).

@@ -42,7 +42,7 @@ run 19f     19c, clusters 40 um            GDS           +13.0 (flow)  0        
 run 19g     19c, rule estimates            GDS           +25.2 (flow)  0         not taken not taken not taken  -   not taken
 run 19h     19a, rule estimates            GDS           +29.4 (flow)  0         not taken not taken not taken  -   not taken
 run 19i     19h, rule on every level       GDS           +14.4 (flow)  0         not taken not taken not taken  -   not taken
-run 19      3b09bf5                        GDS, sign-off +34.6 (flow)  0         met       see note  none       0   19,636
+run 19      3b09bf5                        GDS, sign-off +39.9         0         +192.5    +11.4 FF  none       0   19,636
 =========== ============================== ============= ============= ========= ========= ========= ========== === =============
 
 Hold at placement is with ideal clocks. The place-2 and place-3 rows differ
@@ -123,3 +123,4 @@ Records of the runs that decided something:
 - *Sign-off of run 14*
 - *Power in hi and lo*
 - *Clock tree rounds of run 19*
+- *Sign-off of run 19*
