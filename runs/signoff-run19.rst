@@ -77,3 +77,22 @@ those, skew and insertion delay meet their limits (*Clock tree rounds of run
 19*), and the low phase of core_clk in hi misses at 339.1 ps at SS. It stays
 in ``signoff/pending`` as ``core_clk_phase``, with the same miss seen in the
 switching simulation with layout delays as ``switch_sdf``.
+
+Release run
+-----------
+
+The same layout then went through the release bars, alone on the machine,
+in 67 minutes::
+
+    signoff run signoff/fxs.toml --release --out build/signoff/release
+
+It ends in SIGNOFF PASS, with the record check now comparing the figures
+with ``runs/signoff.csv``. Excerpt::
+
+    PASS  lvs          7 of 7 items passed, 500 s
+    PASS  slack        72 of 72 items passed, 674 s
+    PASS  drc          3 of 3 items passed, 1159 s
+    PASS  ir           2 of 2 items passed, 1264 s
+    PASS  faults       5 of 5 items passed, 260 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS fxs: 31 passed; not applicable: frozen, antenna, levels
