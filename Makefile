@@ -174,7 +174,7 @@ ci: script-tests function-sim bench-assert bench-assert-inject signoff-function 
 	$(MAKE) equiv-synth
 
 # The project's checks on their own good and bad inputs
-script-tests: check-floorplan-test check-views-test check-liberty-test targets-test check-sdc-test
+script-tests: check-floorplan-test check-views-test check-liberty-test targets-test check-sdc-test stage-check-test
 
 # Protocol models, by their own make fragment where there is one
 ifeq ($(wildcard murphi/model.mk),)
@@ -408,6 +408,11 @@ targets:
 # The target check on its own good and bad inputs
 targets-test:
 	$(PYTHON) tests/test_targets.py
+
+# The stage table check on its own good and bad tables
+.PHONY: stage-check-test
+stage-check-test:
+	$(PYTHON) tests/test_stage_check.py
 
 # Clock switching on the final netlist with the delays of the routed layout
 #
