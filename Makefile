@@ -383,6 +383,51 @@ $(CLOCK_DIR)/%.txt:
 	  $(ROUTER_EXE) -exit -no_init -threads 1 scripts/clock_report.tcl > $(CLOCK_DIR)/$*.log 2>&1 \
 	  || { tail -n 20 $(CLOCK_DIR)/$*.log; exit 1; }
 
+# Clock stage table
+#
+# Every stage of core_clk from the clock port through the trunk to the sinks
+# of the highest and lowest high phase below each tap, and to the pin of the
+# shortest phase there, with the phases that it carries, in hi and lo at
+# every corner. One router session a mode and corner, three at a time.
+# stage-table reads the routed layout with each corner's extracted SPEF, and
+# stage-table-placed the tree step's database with estimated wires. Both fail
+# where a pin of core_clk's polarity is under the bound.
+STAGE_BOUND_PS = 350
+STAGE_MODES = hi lo
+STAGE_CORNERS = slow typical fast
+STAGE_DB ?= $(FINAL_ODB)
+STAGE_SPEF_DIR ?= $(VIEWS)
+STAGE_DIR ?= $(BUILD)/stage
+STAGE_PLACED_DB ?= $(FLOW_RESULTS)/4_cts.odb
+STAGE_PLACED_DIR ?= $(BUILD)/stage_placed
+STAGE_TAG_slow = SS
+STAGE_TAG_typical = TT
+STAGE_TAG_fast = FF
+STAGE_TABLES = $(foreach mode,$(STAGE_MODES),$(foreach corner,$(STAGE_CORNERS),$(STAGE_DIR)/$(mode)_$(corner).csv))
+STAGE_SPEF = $(if $(STAGE_SPEF_DIR),$(STAGE_SPEF_DIR)/fxs_top_$(STAGE_TAG_$(1)).spef)
+
+.PHONY: stage-table stage-table-placed
+stage-table:
+	@test -f $(STAGE_DB) || { echo "stage-table: $(STAGE_DB) is missing"; exit 1; }
+	rm -rf $(STAGE_DIR)
+	mkdir -p $(STAGE_DIR)
+	$(MAKE) --no-print-directory -j 3 $(STAGE_TABLES)
+	$(PYTHON) scripts/stage_check.py --dir $(STAGE_DIR) --modes $(STAGE_MODES) --corners $(STAGE_CORNERS) \
+	  --bound $(STAGE_BOUND_PS)
+
+stage-table-placed:
+	$(MAKE) --no-print-directory stage-table STAGE_DB=$(STAGE_PLACED_DB) STAGE_SPEF_DIR= STAGE_DIR=$(STAGE_PLACED_DIR)
+
+$(STAGE_DIR)/%.csv:
+	@spef="$(call STAGE_SPEF,$(word 2,$(subst _, ,$*)))"; \
+	test -z "$$spef" -o -f "$$spef" || { echo "stage-table: $$spef is missing, make views builds it"; exit 1; }
+	STAGE_MODE=$(word 1,$(subst _, ,$*)) STAGE_CORNER=$(word 2,$(subst _, ,$*)) STAGE_DB=$(STAGE_DB) \
+	  STAGE_SPEF=$(call STAGE_SPEF,$(word 2,$(subst _, ,$*))) STAGE_CSV=$@ STAGE_TEXT=$(STAGE_DIR)/$*.txt \
+	  STAGE_BOUND_PS=$(STAGE_BOUND_PS) \
+	  $(ROUTER_EXE) -exit -no_init -threads 1 scripts/stage_table.tcl > $(STAGE_DIR)/$*.log 2>&1 \
+	  || { tail -n 20 $(STAGE_DIR)/$*.log; exit 1; }
+	@grep -E "^stage_table: (lowest|mux|taps)" $(STAGE_DIR)/$*.log | sed "s/^stage_table:/stage_table: $*:/"
+
 # Distortion of each clock trunk stage and the phase below each tap, on the
 # tree step's database with estimated wires, at SS and FF. With TRUNK_DB and
 # TRUNK_SPEF of a routed layout it reads the extracted wires instead.
@@ -462,7 +507,7 @@ include tools/switch.mk
 # Sign-off of the level, rebuilt to GDS from the checkout
 # The project's scripts run whatever the command's verdict, so that an OPEN
 # or FAIL still gives their figures, and the target fails if any part fails.
-SIGNOFF_SCRIPTS = clock-report targets check-liberty check-sdc function-sim fourstate-final scan-final switch-sdf switch-sdf-inject
+SIGNOFF_SCRIPTS = clock-report stage-table targets check-liberty check-sdc function-sim fourstate-final scan-final switch-sdf switch-sdf-inject
 
 # The netlist simulations on the final netlist
 fourstate-final: $(FLOW_RESULTS)/6_final.v
