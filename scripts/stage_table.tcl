@@ -143,6 +143,12 @@ set paths {}
 set worst_high {1e9 ""}
 set worst_low {1e9 ""}
 
+# Round a figure to 0.01 ps, without a sign on zero
+proc ps {value} {
+  set text [format %.2f $value]
+  return [expr {$text eq "-0.00" ? "0.00" : $text}]
+}
+
 # Quote a name that holds a comma
 proc csv_field {value} {
   if {[regexp {[,"]} $value]} {
@@ -169,8 +175,7 @@ proc write_path {path stages} {
       set polarity [expr {$inverted ? "inverted" : "same"}]
       set verdict [expr {$judged ? "yes" : "no"}]
       puts $table [join [list [csv_field $path] $index $kind [csv_field $pin] $cell $polarity \
-        [format %.2f $slew] [format %.2f $delay_rise] [format %.2f $delay_fall] [format %.2f $shift] \
-        [format %.2f $high] [format %.2f $low] $verdict] ,]
+        [ps $slew] [ps $delay_rise] [ps $delay_fall] [ps $shift] [ps $high] [ps $low] $verdict] ,]
       puts $text [format "  %3d %-8s %-48s %-22s %-8s %7.2f %7.2f %7.2f %+7.2f %8.2f %8.2f %s" $index $kind $pin \
         $cell $polarity $slew $delay_rise $delay_fall $shift $high $low $verdict]
       if {$judged && $high < [lindex $worst_high 0]} {
