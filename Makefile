@@ -174,7 +174,8 @@ ci: script-tests function-sim bench-assert bench-assert-inject signoff-function 
 	$(MAKE) equiv-synth
 
 # The project's checks on their own good and bad inputs
-script-tests: check-floorplan-test check-views-test check-liberty-test targets-test check-sdc-test stage-check-test
+script-tests: check-floorplan-test check-views-test check-liberty-test targets-test check-sdc-test stage-check-test \
+  switch-probes-test
 
 # Protocol models, by their own make fragment where there is one
 ifeq ($(wildcard murphi/model.mk),)
@@ -369,7 +370,7 @@ CLOCK_CORNERS = slow fast typical
 CLOCK_REPORTS = $(foreach mode,$(CLOCK_MODES),$(foreach corner,$(CLOCK_CORNERS),$(CLOCK_DIR)/$(mode)_$(corner).txt))
 CLOCK_SPEF = $(firstword $(wildcard $(FLOW_RESULTS)/6_final_$(1).spef $(FLOW_RESULTS)/6_final.spef))
 
-.PHONY: clock-report targets targets-test signoff fourstate-final scan-final
+.PHONY: clock-report targets targets-test signoff fourstate-final scan-final switch-probes-test
 
 clock-report:
 	@test -f $(FINAL_ODB) || { echo "clock-report: $(FINAL_ODB) is missing, make final builds it"; exit 1; }
@@ -473,6 +474,8 @@ SPEF_SS ?= $(SWITCH_SPEF_DIR)/SS.spef
 SPEF_FF ?= $(SWITCH_SPEF_DIR)/FF.spef
 SWITCH_CLOCK_CSV_SS ?= $(CLOCK_DIR)/hi_slow.csv
 SWITCH_CLOCK_CSV_FF ?= $(CLOCK_DIR)/hi_fast.csv
+SWITCH_STAGE_CSV_SS ?= $(BUILD)/stage/hi_slow.csv
+SWITCH_STAGE_CSV_FF ?= $(BUILD)/stage/hi_fast.csv
 SWITCH_MACROS = fakeram_256x128 fakeram7_256x32 fakeregfile_32x46 fakeram7_64x256
 SWITCH_LIB_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
 SWITCH_LIBS = $(foreach vt,RVT LVT SLVT,$(addprefix $(SWITCH_LIB_DIR)/asap7sc7p5t_,AO_$(vt)_$(1)_nldm_211120.lib.gz \
@@ -492,10 +495,22 @@ $(SWITCH_DIR)/%/fxs.sdf: $(SWITCH_NETLIST) scripts/write_sdf.tcl sdc/fxs_common.
 	  && grep -q "^sdf: done" $(dir $@)sdf.log || { tail -n 20 $(dir $@)sdf.log; exit 1; }
 	@mv $@.partial $@
 
+# The taps of the trunk are taken from the stage table of the same corner
+$(SWITCH_DIR)/SS/switch_probes.svh: $(SWITCH_STAGE_CSV_SS)
+$(SWITCH_DIR)/FF/switch_probes.svh: $(SWITCH_STAGE_CSV_FF)
+
 $(SWITCH_DIR)/%/switch_probes.svh: $(SWITCH_NETLIST) scripts/switch_probes.py
 	@test -f "$(SWITCH_CLOCK_CSV_$*)" || { echo "switch: no clock report $(SWITCH_CLOCK_CSV_$*), make clock-report"; exit 1; }
 	@mkdir -p $(dir $@)
-	$(PYTHON) scripts/switch_probes.py --netlist $(SWITCH_NETLIST) --clock-csv $(SWITCH_CLOCK_CSV_$*) --out $@
+	$(PYTHON) scripts/switch_probes.py --netlist $(SWITCH_NETLIST) --clock-csv $(SWITCH_CLOCK_CSV_$*) \
+	  --stage-csv $(SWITCH_STAGE_CSV_$*) --out $@
+
+$(SWITCH_STAGE_CSV_SS) $(SWITCH_STAGE_CSV_FF):
+	@echo "switch: no stage table $@, make stage-table writes it"; exit 1
+
+# The probe script on its own good and bad inputs
+switch-probes-test:
+	$(PYTHON) tests/test_switch_probes.py
 
 $(SWITCH_DIR)/faults/%.v: $(SWITCH_NETLIST) scripts/plant_switch_fault.py
 	@mkdir -p $(dir $@)

@@ -6,7 +6,7 @@ import csv
 import re
 import sys
 
-CORE = "u_clock.u_test_mux.u_combine.g_nand.u_nand"
+CLOCK_PORTS = ("clk_hi", "clk_lo", "scan_clk")
 GATES = {
     "gate_rate_hi": "u_clock.u_rate_mux.u_gate_a.u_cell",
     "gate_rate_lo": "u_clock.u_rate_mux.u_gate_b.u_cell",
@@ -25,8 +25,14 @@ SYNCHRONIZERS = {
     "sync_clock_test_rate": "u_clock.u_test_mux.u_sync_a.q",
     "sync_clock_test_scan": "u_clock.u_test_mux.u_sync_b.q",
 }
+STAGE_HEADER = ["path", "index", "kind", "pin", "cell", "polarity", "slew_in_ps", "delay_rise_ps", "delay_fall_ps",
+                "shift_ps", "high_ps", "low_ps", "judged"]
+TRUNK_CELL = re.compile(r"clktrunk_(\d+)_(\d+)$")
+COMBINATIONAL_OUTPUTS = ("Y", "CON", "SN")
+OUTPUTS = COMBINATIONAL_OUTPUTS + ("GCLK", "Q", "QN", "H", "L")
 CELL = re.compile(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\((.*?)\);", re.M | re.S)
 PIN = re.compile(r"\.(\w+)\(([^()]*)\)")
+PORT = re.compile(r"^\s*input\s+(?:\[\d+:\d+\]\s+)?(\w+)\s*;", re.M)
 
 
 def fail(message):
@@ -38,6 +44,180 @@ def reference(instance, pin):
     if re.fullmatch(r"[A-Za-z_]\w*", instance):
         return f"dut.{instance}.{pin}"
     return f"dut.\\{instance} .{pin}"
+
+
+def passes_clock(kind):
+    return kind.startswith(("BUF", "INV", "CKINV"))
+
+
+def read_netlist(path):
+    with open(path) as handle:
+        text = handle.read()
+    cells = {}
+    drivers = {}
+    for match in CELL.finditer(text):
+        kind, name, body = match.groups()
+        name = name.lstrip("\\")
+        pins = dict((pin, net.strip().lstrip("\\")) for pin, net in PIN.findall(body))
+        cells[name] = (kind, pins)
+        for pin in OUTPUTS:
+            if pin in pins:
+                drivers.setdefault(pins[pin], (name, pin))
+    ports = set(PORT.findall(text))
+    return cells, drivers, ports
+
+
+def clock_sources(cells, drivers, ports, start):
+    """Clock ports that reach a net through logic and clock gates, and the nets passed.
+
+    The walk ends at flops and memories, and takes only the clock input of
+    a clock gate, so a port seen through an enable or a register is not
+    counted.
+    """
+    found = set()
+    pending = [start]
+    seen = set()
+    while pending:
+        net = pending.pop()
+        if net in seen:
+            continue
+        seen.add(net)
+        if net in ports:
+            found.add(net)
+            continue
+        if net not in drivers:
+            continue
+        name, pin = drivers[net]
+        kind, pins = cells[name]
+        if pin == "GCLK":
+            pending.append(pins.get("CLK"))
+        elif pin in COMBINATIONAL_OUTPUTS:
+            pending.extend(net for input_pin, net in pins.items() if input_pin not in OUTPUTS)
+    return found, seen
+
+
+def find_core_clock(cells, drivers, ports):
+    """The test mux output, found as the clock tree's source cell.
+
+    Walk back from every register clock pin through buffers, inverters and
+    clock gates. The first other cell on the way is a tree source, and
+    core_clk is the one tree source whose clock cone holds the scan clock
+    and both rate clocks and no other such source.
+    """
+    missing = [port for port in CLOCK_PORTS if port not in ports]
+    if missing:
+        fail(f"no input port {', '.join(missing)} in the netlist")
+    source_of_net = {}
+    sources = {}
+    for name, (kind, pins) in cells.items():
+        if "CLK" not in pins or not ("Q" in pins or "QN" in pins):
+            continue
+        net = pins["CLK"]
+        walked = []
+        source = None
+        while True:
+            if net in source_of_net:
+                source = source_of_net[net]
+                break
+            if net in walked:
+                fail(f"the clock path of {name} loops at net {net}")
+            walked.append(net)
+            if net not in drivers:
+                break
+            driver, pin = drivers[net]
+            driver_kind, driver_pins = cells[driver]
+            if pin == "GCLK":
+                net = driver_pins.get("CLK")
+            elif pin == "Y" and passes_clock(driver_kind) and "A" in driver_pins:
+                net = driver_pins["A"]
+            else:
+                source = (driver, pin)
+                break
+        for net in walked:
+            source_of_net[net] = source
+        if source is not None:
+            sources[source] = sources.get(source, 0) + 1
+    candidates = {}
+    for (driver, pin), count in sorted(sources.items()):
+        reached, cone = clock_sources(cells, drivers, ports, cells[driver][1][pin])
+        print(f"switch_probes: tree source {driver}/{pin}, {count} registers, clock cone "
+              f"{' '.join(sorted(reached)) or 'empty'}")
+        if reached >= set(CLOCK_PORTS):
+            candidates[(driver, pin)] = cone
+
+    # Drop a source that another one feeds, such as logic inside the tree
+    outputs = {cells[driver][1][pin]: (driver, pin) for driver, pin in candidates}
+    for source, cone in list(candidates.items()):
+        fed = [outputs[net] for net in cone if net in outputs and outputs[net] != source]
+        if fed:
+            print(f"switch_probes: tree source {source[0]}/{source[1]} lies below {fed[0][0]}/{fed[0][1]}")
+            del candidates[source]
+    candidates = sorted(candidates)
+    if len(candidates) != 1:
+        fail(f"{len(candidates)} tree sources reach {', '.join(CLOCK_PORTS)}, wanted exactly one for core_clk"
+             + (f": {', '.join(f'{d}/{p}' for d, p in candidates)}" if candidates else ""))
+    return candidates[0]
+
+
+def read_taps(path, cells):
+    """Lowest and highest tap of the stage table, by core_clk's high phase."""
+    try:
+        with open(path) as handle:
+            reader = csv.reader(handle)
+            header = next(reader, None)
+            rows = [dict(zip(header, row)) for row in reader] if header else []
+    except OSError as error:
+        fail(f"cannot read the stage table: {error}")
+    if header != STAGE_HEADER:
+        fail(f"{path} has header {header}, wanted {','.join(STAGE_HEADER)}")
+    levels = [int(found.group(1)) for name in cells for found in [TRUNK_CELL.match(name)] if found]
+    if not levels:
+        fail("no clock trunk cell clktrunk_<level>_<index> in the netlist")
+    last = max(levels)
+    taps = []
+    for row in rows:
+        if row.get("kind") != "tap":
+            continue
+        try:
+            high = float(row["high_ps"])
+        except (TypeError, ValueError):
+            fail(f"tap {row.get('pin')} of {path} has no high phase ({row.get('high_ps')})")
+        instance, _, pin = row["pin"].rpartition("/")
+        found = TRUNK_CELL.match(instance)
+        if not found or int(found.group(1)) != last:
+            fail(f"tap {row['pin']} of {path} is not a cell of the trunk's last level, clktrunk_{last}_<index>")
+        if instance not in cells or cells[instance][1].get(pin) is None or pin != "Y":
+            fail(f"tap {row['pin']} of {path} is not an output pin of the netlist")
+        taps.append((high, instance, pin))
+    if not taps:
+        fail(f"no tap rows in {path}")
+    print(f"switch_probes: {len(taps)} taps in {path}")
+    return min(taps), max(taps)
+
+
+def trunk_path(cells, drivers, instance, core_net):
+    """Buffers and inverters from core_clk down to a tap, each with its inversion."""
+    path = [instance]
+    net = cells[instance][1].get("A")
+    while net != core_net:
+        if net is None or net not in drivers:
+            fail(f"the path of tap {instance} ends at net {net} before core_clk")
+        name, pin = drivers[net]
+        kind, pins = cells[name]
+        if pin != "Y" or not passes_clock(kind):
+            fail(f"the path of tap {instance} passes {kind} {name}, which is not a buffer or inverter")
+        if len(path) > 32:
+            fail(f"the path of tap {instance} holds over 32 cells")
+        path.append(name)
+        net = pins.get("A")
+    path.reverse()
+    stages = []
+    inverted = False
+    for name in path:
+        if cells[name][0].startswith(("INV", "CKINV")):
+            inverted = not inverted
+        stages.append((name, inverted))
+    return stages
 
 
 def clock_gates(cells, drivers, net, core_net):
@@ -58,76 +238,79 @@ def clock_gates(cells, drivers, net, core_net):
     return found
 
 
-def tree_root(cells, core_net):
-    """First stage below core_clk with the clock's own polarity.
-
-    Walk down through the first buffer or inverter on each net, so that a
-    trunk that starts with inverters is probed behind an even count of them.
-    """
-    loads = {}
-    for name, (kind, pins) in cells.items():
-        if kind.startswith(("BUF", "INV")) and "A" in pins:
-            loads.setdefault(pins["A"], []).append(name)
-    net = core_net
-    inverted = False
-    for _ in range(8):
-        if net not in loads:
-            fail(f"no buffer or inverter on the clock net {net} below core_clk")
-        name = sorted(loads[net])[0]
-        kind, pins = cells[name]
-        if kind.startswith("INV"):
-            inverted = not inverted
-        if not inverted:
-            return name, "Y"
-        net = pins["Y"]
-    fail("no stage of the clock's own polarity within eight stages of core_clk")
+def read_sinks(path, cells):
+    """Register and macro clock pins of the clock report with both phases."""
+    sinks = []
+    with open(path) as handle:
+        for row in csv.DictReader(handle):
+            if row.get("kind") not in ("register", "macro"):
+                continue
+            try:
+                high = min(float(row["high_late"]), float(row["high_early"]))
+                widest = max(float(row["high_late"]), float(row["high_early"]))
+            except (TypeError, ValueError, KeyError):
+                fail(f"sink {row.get('pin')} of {path} has no high phase")
+            instance, _, pin = row["pin"].rpartition("/")
+            if instance not in cells or pin not in cells[instance][1]:
+                fail(f"sink {row['pin']} is not in the netlist")
+            sinks.append((row["pin"], row["gates"] != "0", high, widest))
+    if not sinks:
+        fail(f"no sink arrivals in {path}")
+    return sinks
 
 
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--clock-csv", required=True)
+    parser.add_argument("--stage-csv", required=True)
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
     # Read every cell and its pins
-    cells = {}
-    drivers = {}
-    with open(args.netlist) as handle:
-        text = handle.read()
-    for match in CELL.finditer(text):
-        kind, name, body = match.groups()
-        name = name.lstrip("\\")
-        pins = dict((pin, net.strip().lstrip("\\")) for pin, net in PIN.findall(body))
-        cells[name] = (kind, pins)
-        for pin in ("Y", "GCLK", "QN", "Q"):
-            if pin in pins:
-                drivers.setdefault(pins[pin], (name, pin))
+    cells, drivers, ports = read_netlist(args.netlist)
     print(f"switch_probes: {len(cells)} cells in {args.netlist}")
 
-    # Find the clock unit output and the first buffer of the tree
-    if CORE not in cells or "Y" not in cells[CORE][1]:
-        fail(f"no {CORE} with pin Y")
-    core_net = cells[CORE][1]["Y"]
-    probes = [("core_clk", CORE, "Y"), ("root", *tree_root(cells, core_net))]
+    # Find core_clk by its clock cone
+    core, core_pin = find_core_clock(cells, drivers, ports)
+    core_net = cells[core][1][core_pin]
+    print(f"switch_probes: core_clk at {core}/{core_pin}")
+    probes = [("core_clk", core, core_pin)]
 
-    # Take the nearest and farthest sinks, gated and ungated
-    with open(args.clock_csv) as handle:
-        rows = [row for row in csv.DictReader(handle) if row["rise_late"]]
-    if not rows:
-        fail(f"no sink arrivals in {args.clock_csv}")
-    ungated = [row for row in rows if row["gates"] == "0"]
-    gated = [row for row in rows if row["gates"] != "0"]
-    for label, group in (("nearest", ungated), ("farthest", ungated), ("nearest_gated", gated),
-                         ("farthest_gated", gated)):
-        if not group:
-            fail(f"no {label} sink in {args.clock_csv}")
-        row = (min if label.startswith("nearest") else max)(group, key=lambda r: float(r["rise_late"]))
-        instance, pin = row["pin"].rsplit("/", 1)
-        if instance not in cells or pin not in cells[instance][1]:
-            fail(f"sink {row['pin']} is not in the netlist")
-        probes.append((label, instance, pin))
-        print(f"switch_probes: {label} sink {row['pin']}, {row['rise_late']} ps late at the report's corner")
+    # Take the trunk stages of core_clk's polarity down to the lowest and highest tap
+    lowest, highest = read_taps(args.stage_csv, cells)
+    stages = {}
+    for label, (high, tap, pin) in (("lowest_tap", lowest), ("highest_tap", highest)):
+        path = trunk_path(cells, drivers, tap, core_net)
+        print(f"switch_probes: {label} {tap}/{pin}, {high:.2f} ps high in the stage table, "
+              f"{len(path)} stages from core_clk")
+        for depth, (name, inverted) in enumerate(path[:-1]):
+            if not inverted:
+                stages[name] = depth
+        if path[-1][1]:
+            print(f"switch_probes: {label} {tap}/{pin} carries core_clk inverted")
+    for name in sorted(stages, key=lambda name: (stages[name], name)):
+        probes.append((re.sub(r"\W", "_", name), name, "Y"))
+    probes.append(("lowest_tap", lowest[1], lowest[2]))
+    probes.append(("highest_tap", highest[1], highest[2]))
+
+    # Take the sinks with the least high and least low phase, gated and free
+    sinks = read_sinks(args.clock_csv, cells)
+    for phase in ("high", "low"):
+        for gated in (True, False):
+            group = [sink for sink in sinks if sink[1] == gated]
+            label = f"least_{phase}_{'gated' if gated else 'free'}"
+            if not group:
+                fail(f"no {'gated' if gated else 'free'} sink in {args.clock_csv}")
+            if phase == "high":
+                pin, _, high, _ = min(group, key=lambda sink: (sink[2], sink[0]))
+                figure = f"{high:.2f} ps high"
+            else:
+                pin, _, _, widest = min(group, key=lambda sink: (-sink[3], sink[0]))
+                figure = f"{widest:.2f} ps of widest high phase"
+            instance, _, sink_pin = pin.rpartition("/")
+            probes.append((label, instance, sink_pin))
+            print(f"switch_probes: {label} sink {pin}, {figure} at the report's corner")
 
     # Find the clock gates between core_clk and each gated sink
     gates = []
@@ -143,7 +326,7 @@ def main():
                 gates.append(gate)
 
     # Write the include
-    lines = [f"// Generated by scripts/switch_probes.py from {args.netlist} and {args.clock_csv}",
+    lines = [f"// Generated by scripts/switch_probes.py from {args.netlist}, {args.clock_csv} and {args.stage_csv}",
              f"localparam int PROBES = {len(probes)};",
              "localparam string PROBE_NAMES[PROBES] = '{" + ", ".join(f'"{p[0]}"' for p in probes) + "};",
              "localparam string PROBE_PINS[PROBES] = '{" + ", ".join(f'"{p[1]}/{p[2]}"' for p in probes) + "};",
@@ -171,6 +354,8 @@ def main():
             lines.append(f"wire {label} = {reference(found[0], 'Q')};")
     with open(args.out, "w") as handle:
         handle.write("\n".join(lines) + "\n")
+    for label, instance, pin in probes:
+        print(f"switch_probes: probe {label} at {instance}/{pin}")
     print(f"switch_probes: {len(probes)} probes written to {args.out}")
 
 
