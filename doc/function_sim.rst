@@ -296,14 +296,16 @@ because the block is drained at every switch.
 You run it with ``make switch-sdf``. For each corner it writes an SDF of the
 netlist with the sign-off extraction (``scripts/write_sdf.tcl``, in OpenSTA,
 with the port drive of the constraints and without their derates), takes the
-probes from the netlist and from the clock report of that corner
+probes from the netlist, the clock report and the stage table of that corner
 (``scripts/switch_probes.py``), and runs the whole sweep. The slow corner
 takes the late delays of its SDF and the fast corner the early ones. By
 default it reads the flow's ``6_final.v``, the newest sign-off extraction
-under ``build/signoff`` and the clock report of ``make clock-report``, and it
-stops when the extraction is older than the netlist. You take another layout
-with ``NETLIST=``, ``SPEF_SS=``, ``SPEF_FF=``, ``SWITCH_CLOCK_CSV_SS=`` and
-``SWITCH_CLOCK_CSV_FF=``. The logs
+under ``build/signoff``, the clock report of ``make clock-report`` and the
+stage table of ``make stage-table``. It stops when the extraction is older
+than the netlist or when a clock report or stage table is missing. You take
+another layout with ``NETLIST=``, ``SPEF_SS=``, ``SPEF_FF=``,
+``SWITCH_CLOCK_CSV_SS=``, ``SWITCH_CLOCK_CSV_FF=``, ``SWITCH_STAGE_CSV_SS=``
+and ``SWITCH_STAGE_CSV_FF=``. The logs
 are ``build/switch/SS/switch.log`` and ``build/switch/FF/switch.log``, and
 every switch of both corners is one line of ``build/switch/switch.csv``, with
 a summary table on the terminal. Each log also gives the shortest high and
@@ -314,24 +316,42 @@ holds ``SWITCH PASS``, and each of the six switches appears once per offset.
 Both corners take about two minutes on one thread, after about a minute and
 a half for each SDF.
 
+The script finds ``core_clk`` by its function and the trunk stages by the
+path from it down to each tap, as the table below gives. It stops without writing the probes when it finds
+no ``core_clk`` or more than one, when the stage table has another header or
+no tap, or when a tap is not a cell of the trunk's last level.
+``make switch-probes-test``, part of ``make script-tests``, runs it on small
+cases in ``tests/cases/switch_probes``, good and bad.
+
 .. list-table::
    :header-rows: 1
-   :widths: 18 82
+   :widths: 22 78
 
    * - Probe
      - Pin
    * - core_clk
-     - Output of the NAND2 of the test mux, the output of the clock unit.
-   * - root
-     - Output of the first buffer of the tree.
-   * - nearest, farthest
-     - The register or macro clock pins with the earliest and latest
-       arrival in the clock report, among the sinks without a clock gate.
-   * - nearest_gated, farthest_gated
-     - The same among the sinks behind a clock gate. The testbench forces
-       the enable of every gate between ``core_clk`` and these two sinks
-       high from the start, because an idle block seldom enables them. The
-       gate cells, buffers and wires of the branch are those of the layout.
+     - Output of the test mux, the output of the clock unit. Walking back
+       from every register clock pin through buffers, inverters and clock
+       gates, the first other cell is a source of the tree. ``core_clk`` is
+       the one source whose clock cone holds ``scan_clk``, ``clk_hi`` and
+       ``clk_lo`` and no other such source.
+   * - ``clktrunk_...``
+     - Every trunk stage of the polarity of ``core_clk`` on the paths from
+       ``core_clk`` to the two taps below, balancing pairs included, each
+       under its instance name.
+   * - lowest_tap, highest_tap
+     - The taps with the least and the greatest high phase of ``core_clk``
+       in the stage table.
+   * - least_high_gated, least_high_free
+     - The register or macro clock pins with the least high phase in the
+       clock report, among the sinks behind a clock gate and among those
+       without one.
+   * - least_low_gated, least_low_free
+     - The same for the least low phase.
+
+The testbench forces the enable of every gate between ``core_clk`` and the
+gated sinks high from the start, because an idle block seldom enables them.
+The gate cells, buffers and wires of the branch are those of the layout.
 
 After a power-up in hi, the testbench goes through 32 offsets. At each it
 switches hi to lo, lo into shift and back to lo, lo to hi, and hi into shift
