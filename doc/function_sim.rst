@@ -308,7 +308,8 @@ another layout with ``NETLIST=``, ``SPEF_SS=``, ``SPEF_FF=``,
 and ``SWITCH_STAGE_CSV_FF=``. The logs
 are ``build/switch/SS/switch.log`` and ``build/switch/FF/switch.log``, and
 every switch of both corners is one line of ``build/switch/switch.csv``, with
-a summary table on the terminal. Each log also gives the shortest high and
+a summary table on the terminal. Each corner picks its own taps and sinks,
+so the columns of a probe that only the other corner has are left empty. Each log also gives the shortest high and
 low phase of every probe on each clock outside the switches, in its
 ``RESULT ..._steady_...`` lines. A corner passes only if the simulator exits
 0, its SDF report line shows every cell matched and no parse error, the log

@@ -510,3 +510,119 @@ Not covered on run 20
   349.06 ps at the lowest tap at SS (*Clock trunk rounds*).
 - The SS and FF extractions are again one RC corner, timing checks were off
   and no traffic ran.
+
+Run 20 with every trunk stage probed
+------------------------------------
+
+The specification asks that the switching simulation probe ``core_clk``,
+every stage of its polarity on the trunk paths to the lowest and the highest
+tap, those two taps, and the sinks with the least high and the least low
+phase. ``scripts/switch_probes.py`` now finds ``core_clk`` by its clock cone
+instead of its instance name, reads the taps from the stage table of each
+corner, and picks the sinks by phase from the clock report, both the gated
+and the free one of each phase. It found the NAND2 of the test mux as the
+only tree source that ``scan_clk``, ``clk_hi`` and ``clk_lo`` all reach
+(28,607 registers below it), and the rate mux's NOR2 with ``clk_hi`` and
+``clk_lo`` alone (3 registers).
+
+``make stage-table`` did not exist yet, so each corner's stage table was a
+stand-in of tap rows written from ``make trunk-table`` on run 20's
+``6_final.odb`` with the sign-off extraction. Its taps read 349.24 to
+352.45 ps of high phase at SS and 349.92 to 351.42 ps at FF. The same
+netlist, extraction (SS and FF files of the whole sign-off run, which are
+equal apart from their date) and clock reports as before were used::
+
+    make switch-sdf NETLIST=<run 20>/6_final.v SPEF_SS=<run 20 sign-off>/parasitics/SS.spef \
+      SPEF_FF=<run 20 sign-off>/parasitics/FF.spef SWITCH_CLOCK_CSV_SS=<run 20>/clock/hi_slow.csv \
+      SWITCH_CLOCK_CSV_FF=<run 20>/clock/hi_fast.csv SWITCH_STAGE_CSV_SS=<stand-in>/hi_slow.csv \
+      SWITCH_STAGE_CSV_FF=<stand-in>/hi_fast.csv
+    make switch-sdf-inject (same variables)
+
+The whole target took 200 s of wall time, of which 62 s and 56 s were the
+two SDF files and 40 s and 38 s the SS and FF sweeps, and 81 s when run again
+on the same SDF files. Every cell of both SDF files was matched with no
+parse error, and every probe gave a figure in every rate at both corners.
+Shortest phases outside the switches in ps, high/low, and the insertion
+from the ``clk_hi`` port in ps. In shift every probe keeps more than
+2,495 ps in each phase.
+
+====== ================= ================================================== ============= ============= =========
+Corner Probe             Pin                                                clk_hi        clk_lo        Insertion
+====== ================= ================================================== ============= ============= =========
+SS     core_clk          ``u_clock.u_test_mux.u_combine.g_nand.u_nand/Y``   350.32/358.88 467.97/475.43 100.4
+SS     clktrunk_1_0      ``clktrunk_1_0/Y``                                 346.96/362.24 464.61/478.79 150.1
+SS     clktrunk_1_1      ``clktrunk_1_1/Y``                                 347.04/362.16 464.69/478.71 149.3
+SS     clktrunk_3_0      ``clktrunk_3_0/Y``                                 350.17/359.03 467.82/475.58 244.8
+SS     clktrunk_3_2      ``clktrunk_3_2/Y``                                 349.43/359.77 467.08/476.32 241.7
+SS     clktrunk_pair_0_a ``clktrunk_pair_0_a/Y``                            352.29/356.91 469.94/473.46 280.8
+SS     clktrunk_pair_3_a ``clktrunk_pair_3_a/Y``                            351.73/357.47 469.38/474.02 278.2
+SS     lowest_tap        ``clktrunk_5_9/Y``                                 349.49/359.71 467.14/476.26 310.3
+SS     highest_tap       ``clktrunk_5_0/Y``                                 352.58/356.62 470.23/473.17 302.4
+SS     least_high_gated  ``u_output.gen_pair[4].data_q[100]``               351.02/358.18 468.67/474.73 413.1
+SS     least_high_free   ``u_demux.lane_cfg11[15]``                         351.65/357.55 469.30/474.10 386.7
+SS     least_low_gated   ``u_deskew.u_column_pair0.write_data[3]``          358.01/351.19 475.66/467.74 409.9
+SS     least_low_free    ``u_config.group_number[10][0]``                   356.90/352.30 474.55/468.85 403.6
+FF     core_clk          as at SS                                           352.19/357.01 469.88/473.52 52.0
+FF     clktrunk_1_0      ``clktrunk_1_0/Y``                                 348.93/360.27 466.62/476.78 82.2
+FF     clktrunk_3_0      ``clktrunk_3_0/Y``                                 352.18/357.02 469.87/473.53 144.7
+FF     clktrunk_3_1      ``clktrunk_3_1/Y``                                 351.63/357.57 469.32/474.08 151.1
+FF     clktrunk_pair_0_a ``clktrunk_pair_0_a/Y``                            353.43/355.77 471.12/472.28 167.6
+FF     lowest_tap        ``clktrunk_5_4/Y``                                 351.98/357.22 469.67/473.73 187.1
+FF     highest_tap       ``clktrunk_5_0/Y``                                 353.27/355.93 470.96/472.44 178.5
+FF     least_high_gated  ``u_deskew.u_column_pair6.column1[17]``            352.98/356.22 470.67/472.73 224.8
+FF     least_high_free   ``u_deskew.store_row[1]``                          353.45/355.75 471.14/472.26 227.8
+FF     least_low_gated   ``u_scheduler.gen_engine[7].u_engine.``            356.91/352.29 474.60/468.80 258.6
+                         ``candidate[2]``
+FF     least_low_free    ``u_scheduler.count_next[15][3]``                  356.24/352.96 473.93/469.47 246.7
+====== ================= ================================================== ============= ============= =========
+
+The sink pins are the ``CLK`` pins of these registers. The gated sinks sit
+behind ``clkgate_copy_29`` and ``clkgate_copy_90`` at SS and behind
+``u_deskew.u_column_pair6.u_column1_gate.u_cell`` and
+``u_scheduler.gen_engine[7].u_engine.u_order_gate.u_cell`` at FF, whose
+enables the testbench holds high. No probe had a shorter phase in a switch
+window than outside the switches, and every switch ended within 5.38 cycles
+of ``clk_lo`` at SS and 5.32 at FF, as before.
+
+Both corners fail, as the trunk table predicted. At SS four probes miss the
+high phase in hi, each at every ``clk_hi`` cycle (3,458 failures each): the
+two second-level inverters, the third-level inverter on the way to the
+lowest tap, and the lowest tap itself. At FF only ``clktrunk_1_0`` misses
+(3,456 failures). ``core_clk``, the highest tap and every sink meet both
+phases at both corners::
+
+    ERROR [15.135 ns] phase clktrunk_1_1: high phase of 347.04 ps, limit 350 ps
+    ERROR [15.136 ns] phase clktrunk_1_0: high phase of 346.96 ps, limit 350 ps
+    ERROR [15.230 ns] phase clktrunk_3_2: high phase of 349.43 ps, limit 350 ps
+    RESULT failures phase lowest_tap 3458 count
+    SWITCH FAIL
+
+The taps were picked by the trunk table, which times both edges late. The
+simulation at FF takes the early delays, so the tap that the table reads
+lowest there (``clktrunk_5_4``, 349.92 ps) reads 351.98 ps in the
+simulation.
+
+``make switch-sdf-inject`` ran the eight planted faults on the same netlist
+in 167 s, and each was caught at its own check. The gated probes are now
+named ``least_high_gated`` and ``least_low_gated``, so the message of
+``gates_closed`` takes underscores::
+
+    inject: enable_on caught at ERROR [12.103 ns] clock source: core_clk rose from clk_lo while clk_hi selected
+    inject: stage_removed caught at ERROR [49.494 ns] synchronizer: hi to lo, first clk_lo pulse on edge 2 of its synchronizer, at least 3
+    inject: running_bypassed caught at ERROR [49.494 ns] synchronizer: hi to lo, first clk_lo pulse on edge 2 of its synchronizer, at least 3
+    inject: enable_high caught at ERROR [13.990 ns] phase core_clk: low phase of 318.91 ps, limit 350 ps
+    inject: request_stuck caught at ERROR [68.247 ns] switch time: hi to lo, no edge of clk_lo at core_clk 30.2 ns after the request
+    inject: enable_open caught at ERROR [10.628 ns] unknown clock core_clk: x
+    inject: enabled caught at ERROR [74.211 ns] drained: STATUS 00000000 after 4 reads before hi to lo, switch refused
+    inject: gates_closed caught at ERROR [24.532 ns] no clock least_high_gated: no edge within a cycle for the insertion in hi
+
+Not covered by this run:
+
+- The taps came from a stand-in for the stage table, not from
+  ``make stage-table``. With the real table the taps, and so the stages
+  between, can differ.
+- Only the trunk stages on the paths to the two taps are probed, not every
+  trunk stage. The other taps and their stages were measured by the trunk
+  table alone.
+- The SS and FF extractions are one RC corner, timing checks were off and no
+  traffic ran, as before.
