@@ -175,7 +175,7 @@ ci: script-tests function-sim bench-assert bench-assert-inject signoff-function 
 
 # The project's checks on their own good and bad inputs
 script-tests: check-floorplan-test check-views-test check-liberty-test targets-test check-sdc-test stage-check-test \
-  switch-probes-test
+  switch-probes-test sdf-pulse-test
 
 # Protocol models, by their own make fragment where there is one
 ifeq ($(wildcard murphi/model.mk),)
@@ -508,9 +508,20 @@ $(SWITCH_DIR)/%/switch_probes.svh: $(SWITCH_NETLIST) scripts/switch_probes.py
 $(SWITCH_STAGE_CSV_SS) $(SWITCH_STAGE_CSV_FF):
 	@echo "switch: no stage table $@, make stage-table writes it"; exit 1
 
+# The same delays with every cell path's pulse limits at zero, so that a
+# pulse narrower than a cell's delay passes the cell instead of vanishing
+$(SWITCH_DIR)/%/fxs_pulse.sdf: $(SWITCH_DIR)/%/fxs.sdf scripts/sdf_pulse_limits.py
+	$(PYTHON) scripts/sdf_pulse_limits.py $< $@.partial
+	@mv $@.partial $@
+
 # The probe script on its own good and bad inputs
 switch-probes-test:
 	$(PYTHON) tests/test_switch_probes.py
+
+# The pulse limit script on its own good and bad inputs
+.PHONY: sdf-pulse-test
+sdf-pulse-test:
+	$(PYTHON) tests/test_sdf_pulse_limits.py
 
 $(SWITCH_DIR)/faults/%.v: $(SWITCH_NETLIST) scripts/plant_switch_fault.py
 	@mkdir -p $(dir $@)
