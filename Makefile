@@ -463,19 +463,21 @@ stage-check-test:
 # Clock switching on the final netlist with the delays of the routed layout
 #
 # The SDF of each corner is written from the sign-off extraction, and the
-# probes of the clock network are taken from the netlist and from the clock
-# report of the same corner. The memories have a typical view only, which
-# stands in at both corners.
+# probes of the clock network are taken from the netlist, the stage tables
+# and the clock reports. The memories have a typical view only, which stands
+# in at both corners.
 SWITCH_DIR = build/switch
 SWITCH_NETLIST = $(if $(filter command line,$(origin NETLIST)),$(NETLIST),$(FLOW_RESULTS)/6_final.v)
 SWITCH_SPEF_DIR = $(patsubst %/SS.spef,%,$(firstword $(shell ls -t build/signoff/*/parasitics/SS.spef 2> /dev/null) \
   build/signoff/full/parasitics/SS.spef))
 SPEF_SS ?= $(SWITCH_SPEF_DIR)/SS.spef
 SPEF_FF ?= $(SWITCH_SPEF_DIR)/FF.spef
-SWITCH_CLOCK_CSV_SS ?= $(CLOCK_DIR)/hi_slow.csv
-SWITCH_CLOCK_CSV_FF ?= $(CLOCK_DIR)/hi_fast.csv
-SWITCH_STAGE_CSV_SS ?= $(BUILD)/stage/hi_slow.csv
-SWITCH_STAGE_CSV_FF ?= $(BUILD)/stage/hi_fast.csv
+SWITCH_CLOCK_DIR ?= $(CLOCK_DIR)
+SWITCH_STAGE_DIR ?= $(BUILD)/stage
+SWITCH_PROBE_CORNERS = slow typical fast
+SWITCH_PROBE_TABLES = $(foreach corner,$(SWITCH_PROBE_CORNERS),$(SWITCH_STAGE_DIR)/hi_$(corner).csv \
+  $(SWITCH_CLOCK_DIR)/hi_$(corner).csv)
+SWITCH_PROBES = $(SWITCH_DIR)/probes/switch_probes.svh
 SWITCH_MACROS = fakeram_256x128 fakeram7_256x32 fakeregfile_32x46 fakeram7_64x256
 SWITCH_LIB_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
 SWITCH_LIBS = $(foreach vt,RVT LVT SLVT,$(addprefix $(SWITCH_LIB_DIR)/asap7sc7p5t_,AO_$(vt)_$(1)_nldm_211120.lib.gz \
@@ -495,18 +497,17 @@ $(SWITCH_DIR)/%/fxs.sdf: $(SWITCH_NETLIST) scripts/write_sdf.tcl sdc/fxs_common.
 	  && grep -q "^sdf: done" $(dir $@)sdf.log || { tail -n 20 $(dir $@)sdf.log; exit 1; }
 	@mv $@.partial $@
 
-# The taps of the trunk are taken from the stage table of the same corner
-$(SWITCH_DIR)/SS/switch_probes.svh: $(SWITCH_STAGE_CSV_SS)
-$(SWITCH_DIR)/FF/switch_probes.svh: $(SWITCH_STAGE_CSV_FF)
-
-$(SWITCH_DIR)/%/switch_probes.svh: $(SWITCH_NETLIST) scripts/switch_probes.py
-	@test -f "$(SWITCH_CLOCK_CSV_$*)" || { echo "switch: no clock report $(SWITCH_CLOCK_CSV_$*), make clock-report"; exit 1; }
+# Both corners take one probe set: the mux chain, and the taps, trunk
+# stages and sinks that the stage table and clock report of any corner find
+# extreme in hi
+$(SWITCH_PROBES): $(SWITCH_NETLIST) scripts/switch_probes.py
+	@for table in $(SWITCH_PROBE_TABLES); do \
+	  test -f $$table || { echo "switch: no table $$table, make stage-table and make clock-report write it"; exit 1; }; \
+	done
 	@mkdir -p $(dir $@)
-	$(PYTHON) scripts/switch_probes.py --netlist $(SWITCH_NETLIST) --clock-csv $(SWITCH_CLOCK_CSV_$*) \
-	  --stage-csv $(SWITCH_STAGE_CSV_$*) --out $@
-
-$(SWITCH_STAGE_CSV_SS) $(SWITCH_STAGE_CSV_FF):
-	@echo "switch: no stage table $@, make stage-table writes it"; exit 1
+	$(PYTHON) scripts/switch_probes.py --netlist $(SWITCH_NETLIST) --out $@ \
+	  $(foreach corner,$(SWITCH_PROBE_CORNERS),--corner $(corner) $(SWITCH_STAGE_DIR)/hi_$(corner).csv \
+	  $(SWITCH_CLOCK_DIR)/hi_$(corner).csv)
 
 # The same delays with every cell path's pulse limits at zero, so that a
 # pulse narrower than a cell's delay passes the cell instead of vanishing

@@ -295,34 +295,49 @@ because the block is drained at every switch.
 
 You run it with ``make switch-sdf``. For each corner it writes an SDF of the
 netlist with the sign-off extraction (``scripts/write_sdf.tcl``, in OpenSTA,
-with the port drive of the constraints and without their derates), takes the
-probes from the netlist, the clock report and the stage table of that corner
-(``scripts/switch_probes.py``), and runs the whole sweep. The slow corner
-takes the late delays of its SDF and the fast corner the early ones. By
-default it reads the flow's ``6_final.v``, the newest sign-off extraction
-under ``build/signoff``, the clock report of ``make clock-report`` and the
-stage table of ``make stage-table``. It stops when the extraction is older
-than the netlist or when a clock report or stage table is missing. You take
-another layout with ``NETLIST=``, ``SPEF_SS=``, ``SPEF_FF=``,
-``SWITCH_CLOCK_CSV_SS=``, ``SWITCH_CLOCK_CSV_FF=``, ``SWITCH_STAGE_CSV_SS=``
-and ``SWITCH_STAGE_CSV_FF=``. The logs
-are ``build/switch/SS/switch.log`` and ``build/switch/FF/switch.log``, and
-every switch of both corners is one line of ``build/switch/switch.csv``, with
-a summary table on the terminal. Each corner picks its own taps and sinks,
-so the columns of a probe that only the other corner has are left empty. Each log also gives the shortest high and
-low phase of every probe on each clock outside the switches, in its
-``RESULT ..._steady_...`` lines. A corner passes only if the simulator exits
-0, its SDF report line shows every cell matched and no parse error, the log
-holds ``SWITCH PASS``, and each of the six switches appears once per offset.
-Both corners take about two minutes on one thread, after about a minute and
-a half for each SDF.
+with the port drive of the constraints and without their derates), and runs
+the whole sweep. The slow corner takes the late delays of its SDF and the
+fast corner the early ones. By default it reads the flow's ``6_final.v``,
+the newest sign-off extraction under ``build/signoff``, the clock reports of
+``make clock-report`` and the stage tables of ``make stage-table``. It stops
+when the extraction is older than the netlist or when a clock report or
+stage table is missing. You take another layout with ``NETLIST=``,
+``SPEF_SS=``, ``SPEF_FF=``, ``SWITCH_CLOCK_DIR=`` and ``SWITCH_STAGE_DIR=``
+(the folders of the ``hi_slow``, ``hi_typical`` and ``hi_fast`` tables). The
+logs are ``build/switch/SS/switch.log`` and ``build/switch/FF/switch.log``,
+and every switch of both corners is one line of ``build/switch/switch.csv``,
+with a summary table on the terminal. Each log also gives the shortest high
+and low phase of every probe on each clock outside the switches, in its
+``RESULT ..._steady_...`` lines, and of every side probe over the whole run,
+in its ``RESULT side`` lines. A corner passes only if the simulator exits 0,
+its SDF report line shows every cell matched and no parse error, the log
+holds ``SWITCH PASS`` and no ``SWITCH FAIL``, and each of the six switches
+appears once per offset.
 
-The script finds ``core_clk`` by its function and the trunk stages by the
-path from it down to each tap, as the table below gives. It stops without writing the probes when it finds
-no ``core_clk`` or more than one, when the stage table has another header or
-no tap, or when a tap is not a cell of the trunk's last level.
-``make switch-probes-test``, part of ``make script-tests``, runs it on small
-cases in ``tests/cases/switch_probes``, good and bad.
+A cell delay in the simulation is inertial, so a pulse at a cell input that
+is shorter than the cell's delay would vanish there, and a glitch at a node
+of the mux chain could pass unseen. The runs therefore read a copy of each
+SDF in which every cell path has pulse limits of zero (``PATHPULSE``
+entries, written by ``scripts/sdf_pulse_limits.py``), so that every pulse
+reaches the next node with its own width. ``make sdf-pulse-test``, part of
+``make script-tests``, runs that script on a small case, good and bad.
+
+Probes
+------
+
+Both corners measure one set of probes, which ``scripts/switch_probes.py``
+takes from the netlist and from the stage table and clock report in hi of
+each of the three corners. A tap or sink that is extreme at one corner is
+therefore also measured at the other. A probe of an inverting node is read
+inverted, so that its high phase is the high phase of ``core_clk`` that it
+carries. The script finds ``core_clk`` by its function and the trunk stages
+by the path from it down to each tap, as the table below gives. It stops
+without writing the probes when it finds no ``core_clk`` or more than one,
+when a cell of the mux chain has no known sense or a mux gate is not on the
+chain, when a stage table has another header or no tap, or when a tap is not
+a cell of the trunk's last level. ``make switch-probes-test``, part of
+``make script-tests``, runs it on small cases in
+``tests/cases/switch_probes``, good and bad.
 
 .. list-table::
    :header-rows: 1
@@ -336,19 +351,32 @@ cases in ``tests/cases/switch_probes``, good and bad.
        gates, the first other cell is a source of the tree. ``core_clk`` is
        the one source whose clock cone holds ``scan_clk``, ``clk_hi`` and
        ``clk_lo`` and no other such source.
+   * - rate_mux_nor_inverted, rate_mux_inv
+     - The nodes of the mux chain that carry the rate clock in every mode:
+       every cell output behind both gates of the rate mux and ahead of the
+       test mux gate. A name ending in ``_inverted`` is read inverted.
    * - ``clktrunk_...``
      - Every trunk stage of the polarity of ``core_clk`` on the paths from
-       ``core_clk`` to the two taps below, balancing pairs included, each
-       under its instance name.
-   * - lowest_tap, highest_tap
+       ``core_clk`` to the taps below, balancing pairs included, each under
+       its instance name.
+   * - lowest_tap_CORNER, highest_tap_CORNER
      - The taps with the least and the greatest high phase of ``core_clk``
-       in the stage table.
-   * - least_high_gated, least_high_free
+       in the stage table of each corner (slow, typical, fast).
+   * - least_high_gated_CORNER, least_high_free_CORNER
      - The register or macro clock pins with the least high phase in the
-       clock report, among the sinks behind a clock gate and among those
-       without one.
-   * - least_low_gated, least_low_free
+       clock report of each corner, among the sinks behind a clock gate and
+       among those without one.
+   * - least_low_gated_CORNER, least_low_free_CORNER
      - The same for the least low phase.
+
+A pin that several corners pick is probed once, under the name of the first
+corner that picked it. The script prints the other names.
+
+The remaining nodes of the mux chain stop while their own mux selects the
+other side, so they are side probes, which are judged on every pulse but
+need not run in every mode. They are the output of each clock port's buffer,
+of each of the four mux gates, and of the test mux input inverters
+(``test_mux_inv_a_inverted``, ``test_mux_inv_b_inverted``).
 
 The testbench forces the enable of every gate between ``core_clk`` and the
 gated sinks high from the start, because an idle block seldom enables them.
@@ -381,15 +409,16 @@ cycle.
    * - Checker
      - What it checks
    * - phase
-     - Every high and low phase at every probe is 350 ps or longer, from the
-       end of the power-up reset.
+     - Every high and low phase at every probe and side probe is 350 ps or
+       longer, from the end of the power-up reset.
    * - unknown clock
      - ``core_clk`` and the root are never unknown from 2 ns into the
        power-up reset, and the sinks never from 20 cycles after it.
    * - no clock
      - Every probe shows a high and a low phase in the window of every
        switch and on each of the three clocks outside the switches, and a
-       rising edge within a cycle for each insertion figure.
+       rising edge within a cycle for each insertion figure. Every side
+       probe shows a high and a low phase in the run.
    * - clock source
      - Every rising edge at ``core_clk`` comes through the gate of the
        selected clock, or during a switch through that of the old or new
@@ -411,8 +440,8 @@ cycle.
 ``make switch-sdf-inject`` runs the slow corner on copies of the netlist with
 one fault planted by ``scripts/plant_switch_fault.py``, and twice on the
 unchanged netlist with a plusarg: ``+inject=enabled``, which enables an
-instance before the first switch, and ``+inject=gates_closed``. A case passes when its run fails with the message of its
-checker.
+instance before the first switch, and ``+inject=gates_closed``. A case
+passes when its run fails with the message of its checker.
 
 .. list-table::
    :header-rows: 1

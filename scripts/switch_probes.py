@@ -19,6 +19,12 @@ RUNNING = {
     "running_test_rate": "u_clock.u_test_mux.running_a",
     "running_test_scan": "u_clock.u_test_mux.running_b",
 }
+PARTNERS = {
+    GATES["gate_rate_hi"]: GATES["gate_rate_lo"],
+    GATES["gate_rate_lo"]: GATES["gate_rate_hi"],
+    GATES["gate_test_rate"]: GATES["gate_test_scan"],
+    GATES["gate_test_scan"]: GATES["gate_test_rate"],
+}
 SYNCHRONIZERS = {
     "sync_clock_rate_hi": "u_clock.u_rate_mux.u_sync_a.q",
     "sync_clock_rate_lo": "u_clock.u_rate_mux.u_sync_b.q",
@@ -48,6 +54,15 @@ def reference(instance, pin):
 
 def passes_clock(kind):
     return kind.startswith(("BUF", "INV", "CKINV"))
+
+
+def inverts(kind):
+    """Whether a cell of the mux chain inverts the clock, or None for a cell of unknown sense."""
+    if kind.startswith(("INV", "CKINV", "NAND", "NOR")):
+        return True
+    if kind.startswith(("BUF", "ICG", "AND", "OR", "HB")):
+        return False
+    return None
 
 
 def read_netlist(path):
@@ -159,6 +174,70 @@ def find_core_clock(cells, drivers, ports):
     return candidates[0]
 
 
+def mux_chain(cells, drivers, ports, core, core_pin):
+    """Every cell output between the clock ports and core_clk, with its sense and the mux gates above it.
+
+    The walk goes back from core_clk through every input of a combining
+    cell and the clock input of a clock gate, and ends at the ports.
+    """
+    nodes = {}
+    pending = [(cells[core][1][core_pin], False, 0)]
+    while pending:
+        net, inverted, depth = pending.pop()
+        if net in ports:
+            continue
+        if net not in drivers:
+            fail(f"mux chain net {net} has no driver")
+        name, pin = drivers[net]
+        kind, pins = cells[name]
+        if pin == "GCLK":
+            inputs = [pins.get("CLK")]
+        elif pin in COMBINATIONAL_OUTPUTS:
+            inputs = [input_net for input_pin, input_net in pins.items() if input_pin not in OUTPUTS]
+        else:
+            fail(f"{kind} {name}/{pin} drives the mux chain, which is not a gate, buffer or logic cell")
+        sense = inverts(kind)
+        if sense is None:
+            fail(f"{kind} {name} in the mux chain inverts or not, which the script cannot tell")
+        if name in nodes:
+            if nodes[name][1] != inverted:
+                fail(f"{name}/{pin} reaches core_clk both inverted and not")
+            continue
+        if len(nodes) > 64:
+            fail("the mux chain holds over 64 cells")
+        nodes[name] = (pin, inverted, depth)
+        pending.extend((input_net, inverted != sense, depth + 1) for input_net in inputs)
+
+    # Note the mux gates above each node
+    gates = {}
+    for name in nodes:
+        above = set()
+        walk = [name]
+        while walk:
+            cell = walk.pop()
+            if cell in GATES.values():
+                above.add(cell)
+            for input_pin, input_net in cells[cell][1].items():
+                if input_pin in OUTPUTS or input_net not in drivers or drivers[input_net][0] not in nodes:
+                    continue
+                if cells[cell][1].get("GCLK") is not None and input_pin != "CLK":
+                    continue
+                walk.append(drivers[input_net][0])
+        gates[name] = above
+    chain = []
+    for name, (pin, inverted, depth) in nodes.items():
+        if name == core:
+            continue
+        # A node runs in every mode once both gates of each mux above it are joined
+        running = bool(gates[name]) and all(PARTNERS[gate] in gates[name] for gate in gates[name])
+        chain.append((name, pin, inverted, running, depth))
+    missing = [gate for gate in GATES.values() if gate not in nodes]
+    if missing:
+        fail(f"clock gate {missing[0]} is not on the mux chain of core_clk")
+    chain.sort(key=lambda node: (-node[4], node[0]))
+    return [node[:4] for node in chain]
+
+
 def read_taps(path, cells):
     """Lowest and highest tap of the stage table, by core_clk's high phase."""
     try:
@@ -259,11 +338,76 @@ def read_sinks(path, cells):
     return sinks
 
 
+def side_checks(sides, value):
+    """Phase check of the side probes, judged like the probes on every pulse after the first reset."""
+    if not sides:
+        fail("no side probe on the mux chain")
+    names = ", ".join(f'"{side[0]}"' for side in sides)
+    lines = ["// Side probes of the mux chain",
+             f"localparam int SIDES = {len(sides)};",
+             f"localparam string SIDE_NAMES[SIDES] = '{{{names}}};",
+             "wire [SIDES-1:0] side;"]
+    for index, (label, instance, pin, inverted) in enumerate(sides):
+        lines.append(f"assign side[{index}] = {value(instance, pin, inverted)};")
+    lines.extend("""bit side_check_on = 0;
+realtime side_last[SIDES] = '{default: -1.0};
+real side_min[SIDES][2];
+initial begin
+  for (int s = 0; s < SIDES; s++) side_min[s] = '{1.0e9, 1.0e9};
+  wait (rst_n === 1'b0);
+  @(posedge rst_n);
+  side_check_on = 1;
+end
+function automatic void side_edge(int s, logic level_now);
+  real width;
+  int level;
+  if (level_now !== 1'b0 && level_now !== 1'b1) begin
+    if (side_check_on) error({"unknown clock ", SIDE_NAMES[s]}, $sformatf("%b", level_now));
+    side_last[s] = -1.0;
+    return;
+  end
+  if (side_last[s] >= 0.0 && side_check_on) begin
+    width = $realtime - side_last[s];
+    level = level_now === 1'b1 ? 0 : 1;
+    if (width < side_min[s][level]) side_min[s][level] = width;
+    if (width < MIN_PHASE_NS - 1.0e-6)
+      error({"phase ", SIDE_NAMES[s]}, $sformatf("%s phase of %0.2f ps, limit %0.0f ps", level ? "high" : "low",
+                                                width * 1000.0, MIN_PHASE_NS * 1000.0));
+  end
+  side_last[s] = $realtime;
+endfunction
+for (genvar s = 0; s < SIDES; s++) begin : g_side
+  always @(side[s]) side_edge(s, side[s]);
+end
+final begin
+  for (int s = 0; s < SIDES; s++) begin
+    if (side_min[s][1] < 1.0e8 && side_min[s][0] < 1.0e8) begin
+      $display("RESULT side %s_min_phase %0.2f/%0.2f ps high/low", SIDE_NAMES[s], side_min[s][1] * 1000.0,
+               side_min[s][0] * 1000.0);
+    end else begin
+      $display("ERROR no clock %s: no high and low phase over the run", SIDE_NAMES[s]);
+      $display("SWITCH FAIL");
+    end
+  end
+end""".splitlines())
+    return lines
+
+
+def probe_name(label, taken):
+    """A free probe name, with a number for a label taken before."""
+    name = label
+    count = 1
+    while name in taken:
+        count += 1
+        name = f"{label}_{count}"
+    return name
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--netlist", required=True)
-    parser.add_argument("--clock-csv", required=True)
-    parser.add_argument("--stage-csv", required=True)
+    parser.add_argument("--corner", nargs=3, action="append", required=True,
+                        metavar=("NAME", "STAGE_CSV", "CLOCK_CSV"))
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -275,47 +419,71 @@ def main():
     core, core_pin = find_core_clock(cells, drivers, ports)
     core_net = cells[core][1][core_pin]
     print(f"switch_probes: core_clk at {core}/{core_pin}")
-    probes = [("core_clk", core, core_pin)]
+    probes = [("core_clk", core, core_pin, False)]
+    sides = []
 
-    # Take the trunk stages of core_clk's polarity down to the lowest and highest tap
-    lowest, highest = read_taps(args.stage_csv, cells)
+    # Take every node of the mux chain, in core_clk's sense
+    # A node that stops while its own mux selects the other side goes to
+    # the side probes, which are judged on every pulse they carry but are
+    # not required to run in every mode.
+    for name, pin, inverted, running in mux_chain(cells, drivers, ports, core, core_pin):
+        short = re.sub(r"\bu_", "", re.sub(r"u_clock\.|u_combine\.g_\w+\.|\.u_cell$", "", name))
+        label = re.sub(r"\W", "_", short) + ("_inverted" if inverted else "")
+        (probes if running else sides).append((label, name, pin, inverted))
+        print(f"switch_probes: mux chain {name}/{pin}, {'inverted' if inverted else 'same sense'}, "
+              f"{'runs in every mode' if running else 'side probe'}")
+
+    # Take the trunk stages and taps, and the sinks, of every corner
+    # Each corner adds its own extremes, so that every corner's simulation
+    # measures the same set.
+    picked = {}
     stages = {}
-    for label, (high, tap, pin) in (("lowest_tap", lowest), ("highest_tap", highest)):
-        path = trunk_path(cells, drivers, tap, core_net)
-        print(f"switch_probes: {label} {tap}/{pin}, {high:.2f} ps high in the stage table, "
-              f"{len(path)} stages from core_clk")
-        for depth, (name, inverted) in enumerate(path[:-1]):
-            if not inverted:
-                stages[name] = depth
-        if path[-1][1]:
-            print(f"switch_probes: {label} {tap}/{pin} carries core_clk inverted")
-    for name in sorted(stages, key=lambda name: (stages[name], name)):
-        probes.append((re.sub(r"\W", "_", name), name, "Y"))
-    probes.append(("lowest_tap", lowest[1], lowest[2]))
-    probes.append(("highest_tap", highest[1], highest[2]))
+    for corner, stage_csv, clock_csv in args.corner:
+        lowest, highest = read_taps(stage_csv, cells)
+        for label, (high, tap, pin) in (("lowest_tap", lowest), ("highest_tap", highest)):
+            path = trunk_path(cells, drivers, tap, core_net)
+            print(f"switch_probes: {corner} {label} {tap}/{pin}, {high:.2f} ps high in the stage table, "
+                  f"{len(path)} stages from core_clk")
+            for depth, (name, inverted) in enumerate(path[:-1]):
+                if not inverted:
+                    stages[name] = min(depth, stages.get(name, depth))
+            if path[-1][1]:
+                print(f"switch_probes: {corner} {label} {tap}/{pin} carries core_clk inverted")
+            picked.setdefault((tap, pin), []).append(f"{label}_{corner}")
 
-    # Take the sinks with the least high and least low phase, gated and free
-    sinks = read_sinks(args.clock_csv, cells)
-    for phase in ("high", "low"):
-        for gated in (True, False):
-            group = [sink for sink in sinks if sink[1] == gated]
-            label = f"least_{phase}_{'gated' if gated else 'free'}"
-            if not group:
-                fail(f"no {'gated' if gated else 'free'} sink in {args.clock_csv}")
-            if phase == "high":
-                pin, _, high, _ = min(group, key=lambda sink: (sink[2], sink[0]))
-                figure = f"{high:.2f} ps high"
-            else:
-                pin, _, _, widest = min(group, key=lambda sink: (-sink[3], sink[0]))
-                figure = f"{widest:.2f} ps of widest high phase"
-            instance, _, sink_pin = pin.rpartition("/")
-            probes.append((label, instance, sink_pin))
-            print(f"switch_probes: {label} sink {pin}, {figure} at the report's corner")
+        # Take the sinks with the least high and least low phase, gated and free
+        sinks = read_sinks(clock_csv, cells)
+        for phase in ("high", "low"):
+            for gated in (True, False):
+                group = [sink for sink in sinks if sink[1] == gated]
+                label = f"least_{phase}_{'gated' if gated else 'free'}_{corner}"
+                if not group:
+                    fail(f"no {'gated' if gated else 'free'} sink in {clock_csv}")
+                if phase == "high":
+                    pin, _, high, _ = min(group, key=lambda sink: (sink[2], sink[0]))
+                    figure = f"{high:.2f} ps high"
+                else:
+                    pin, _, _, widest = min(group, key=lambda sink: (-sink[3], sink[0]))
+                    figure = f"{widest:.2f} ps of widest high phase"
+                instance, _, sink_pin = pin.rpartition("/")
+                picked.setdefault((instance, sink_pin), []).append(label)
+                print(f"switch_probes: {label} sink {pin}, {figure}")
+    for name in sorted(stages, key=lambda name: (stages[name], name)):
+        probes.append((re.sub(r"\W", "_", name), name, "Y", False))
+
+    # Probe each picked pin once, under the first corner that picked it
+    taken = {probe[0] for probe in probes}
+    for (instance, pin), labels in picked.items():
+        name = probe_name(labels[0], taken)
+        taken.add(name)
+        probes.append((name, instance, pin, False))
+        if len(labels) > 1:
+            print(f"switch_probes: {name} is also {', '.join(labels[1:])}")
 
     # Find the clock gates between core_clk and each gated sink
     gates = []
-    for label, instance, pin in probes:
-        if not label.endswith("_gated"):
+    for label, instance, pin, _ in probes:
+        if "_gated" not in label:
             continue
         found = clock_gates(cells, drivers, cells[instance][1][pin], core_net)
         if not found:
@@ -326,17 +494,22 @@ def main():
                 gates.append(gate)
 
     # Write the include
-    lines = [f"// Generated by scripts/switch_probes.py from {args.netlist}, {args.clock_csv} and {args.stage_csv}",
+    def value(instance, pin, inverted):
+        return ("~" if inverted else "") + reference(instance, pin)
+
+    corners = ", ".join(f"{stage_csv} and {clock_csv}" for _, stage_csv, clock_csv in args.corner)
+    lines = [f"// Generated by scripts/switch_probes.py from {args.netlist}, {corners}",
              f"localparam int PROBES = {len(probes)};",
              "localparam string PROBE_NAMES[PROBES] = '{" + ", ".join(f'"{p[0]}"' for p in probes) + "};",
              "localparam string PROBE_PINS[PROBES] = '{" + ", ".join(f'"{p[1]}/{p[2]}"' for p in probes) + "};",
              "wire [PROBES-1:0] probe;"]
-    for index, (label, instance, pin) in enumerate(probes):
-        lines.append(f"assign probe[{index}] = {reference(instance, pin)};")
+    for index, (label, instance, pin, inverted) in enumerate(probes):
+        lines.append(f"assign probe[{index}] = {value(instance, pin, inverted)};")
     lines.append("task automatic open_probe_gates();")
     for gate in gates:
         lines.append(f"  force {reference(gate, 'ENA')} = 1'b1;")
     lines.append("endtask")
+    lines.extend(side_checks(sides, value))
     for label, instance in GATES.items():
         if instance not in cells:
             fail(f"no clock gate {instance}")
@@ -354,9 +527,11 @@ def main():
             lines.append(f"wire {label} = {reference(found[0], 'Q')};")
     with open(args.out, "w") as handle:
         handle.write("\n".join(lines) + "\n")
-    for label, instance, pin in probes:
-        print(f"switch_probes: probe {label} at {instance}/{pin}")
-    print(f"switch_probes: {len(probes)} probes written to {args.out}")
+    for label, instance, pin, inverted in probes:
+        print(f"switch_probes: probe {label} at {instance}/{pin}{' inverted' if inverted else ''}")
+    for label, instance, pin, inverted in sides:
+        print(f"switch_probes: side probe {label} at {instance}/{pin}{' inverted' if inverted else ''}")
+    print(f"switch_probes: {len(probes)} probes and {len(sides)} side probes written to {args.out}")
 
 
 if __name__ == "__main__":

@@ -16,6 +16,7 @@ def fail(message):
 
 def read_log(path, offsets):
     probes = []
+    sides = {}
     rows = []
     verdict = None
     with open(path) as handle:
@@ -29,8 +30,14 @@ def read_log(path, offsets):
                 if len(fields) != 9 + 2 * len(probes):
                     fail(f"{path}: {len(fields)} fields in '{line}', wanted {9 + 2 * len(probes)}")
                 rows.append(fields[1:])
+            elif line.startswith("RESULT side "):
+                found = re.match(r"RESULT side (\w+)_min_phase ([0-9.]+)/([0-9.]+) ps high/low$", line)
+                if not found:
+                    fail(f"{path}: unparsed side line '{line}'")
+                sides[found.group(1)] = (found.group(2), found.group(3))
             elif line in ("SWITCH PASS", "SWITCH FAIL"):
-                verdict = line
+                # A side probe without a phase adds a second verdict after the first
+                verdict = "SWITCH FAIL" if verdict == "SWITCH FAIL" else line
     if not probes:
         fail(f"{path}: no probe lines")
     if verdict is None:
@@ -39,7 +46,7 @@ def read_log(path, offsets):
         count = sum(1 for row in rows if row[1] == kind)
         if count != offsets:
             fail(f"{path}: {count} '{kind}' switches, wanted {offsets}")
-    return probes, rows, verdict
+    return probes, sides, rows, verdict
 
 
 def figure(values, pick):
@@ -61,9 +68,11 @@ def main():
     logs = []
     every_probe = []
     verdicts = []
+    side_figures = []
     for path in args.logs:
-        probes, rows, verdict = read_log(path, args.offsets)
+        probes, sides, rows, verdict = read_log(path, args.offsets)
         logs.append((probes, rows))
+        side_figures.append((path, sides))
         every_probe.extend(probe for probe in probes if probe not in every_probe)
         verdicts.append(f"{path}: {verdict}")
     header = fixed + [f"{probe}_{level}_ps" for probe in every_probe for level in ("high", "low")]
@@ -96,6 +105,10 @@ def main():
                       f"{max(float(row[columns['slow_cycles']]) for row in chosen):11.2f}  "
                       f"{min(int(row[columns['sync_edges']]) for row in chosen)}-"
                       f"{max(int(row[columns['sync_edges']]) for row in chosen):<9}  {phases}")
+    # Shortest phases of the side probes over each whole run
+    for path, sides in side_figures:
+        for name, (high, low) in sides.items():
+            print(f"switch_summary: {path}: side probe {name} {high}/{low} ps high/low")
     for verdict in verdicts:
         print(f"switch_summary: {verdict}")
 

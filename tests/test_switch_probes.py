@@ -25,49 +25,120 @@ def changed(name, old, new):
     return text.replace(old, new, 1)
 
 
-def run_script(netlist=None, clock=None, stage=None, stage_missing=False):
-    """Run the script with some inputs replaced, and return its exit code, output and include."""
+def run_script(netlist=None, clock=None, stage=None, stage_missing=False, corners=None):
+    """Run the script with some inputs replaced, and return its exit code, output and include.
+
+    corners maps a corner name to its stage and clock table texts, None
+    for the case files; without it the case files stand for one corner.
+    """
     with tempfile.TemporaryDirectory() as folder:
         folder = pathlib.Path(folder)
-        paths = {}
-        for key, name, text in (("netlist", "fxs_top.v", netlist), ("clock", "clock.csv", clock),
-                                ("stage", "stage.csv", stage)):
-            paths[key] = CASES / name
-            if text is not None:
-                paths[key] = folder / name
-                paths[key].write_text(text)
-        if stage_missing:
-            paths["stage"] = folder / "missing.csv"
+        netlist_path = CASES / "fxs_top.v"
+        if netlist is not None:
+            netlist_path = folder / "fxs_top.v"
+            netlist_path.write_text(netlist)
+        if corners is None:
+            corners = {"slow": (stage, clock)}
+        command = [sys.executable, str(SCRIPT), "--netlist", str(netlist_path)]
+        for corner, (stage_text, clock_text) in corners.items():
+            paths = []
+            for name, text in ((f"stage_{corner}.csv", stage_text), (f"clock_{corner}.csv", clock_text)):
+                path = CASES / name.replace(f"_{corner}", "")
+                if text is not None:
+                    path = folder / name
+                    path.write_text(text)
+                paths.append(str(path))
+            if stage_missing:
+                paths[0] = str(folder / "missing.csv")
+            command += ["--corner", corner] + paths
         out = folder / "switch_probes.svh"
-        command = [sys.executable, str(SCRIPT), "--netlist", str(paths["netlist"]), "--clock-csv",
-                   str(paths["clock"]), "--stage-csv", str(paths["stage"]), "--out", str(out)]
+        command += ["--out", str(out)]
         result = subprocess.run(command, capture_output=True, text=True, check=False)
         include = out.read_text() if out.exists() else ""
     return result.returncode, result.stdout + result.stderr, include
 
 
-def probes_of(include):
-    names = re.search(r"PROBE_NAMES\[PROBES\] = '\{(.*)\};", include).group(1)
-    pins = re.search(r"PROBE_PINS\[PROBES\] = '\{(.*)\};", include).group(1)
-    return dict(zip(re.findall(r'"([^"]*)"', names), re.findall(r'"([^"]*)"', pins)))
+def probes_of(include, kind="PROBE"):
+    names = re.search(kind + r"_NAMES\[" + kind + r"S\] = '\{(.*)\};", include).group(1)
+    assigned = re.findall(r"assign " + kind.lower() + r"\[\d+\] = (.*);", include)
+    return dict(zip(re.findall(r'"([^"]*)"', names), assigned))
 
 
 def test_good_inputs_give_every_probe():
     code, output, include = run_script()
     assert code == 0, output
     assert probes_of(include) == {
-        "core_clk": "u_clock.u_test_mux.u_combine.g_nand.u_nand/Y",
-        "clktrunk_1_0": "clktrunk_1_0/Y",
-        "clktrunk_pair_0_a": "clktrunk_pair_0_a/Y",
-        "lowest_tap": "clktrunk_3_1/Y",
-        "highest_tap": "clktrunk_3_0/Y",
-        "least_high_gated": "u_core.r1$_DFF_P_/CLK",
-        "least_high_free": "u_core.r0$_DFF_P_/CLK",
-        "least_low_gated": "u_core.r3$_DFF_P_/CLK",
-        "least_low_free": "u_core.r2$_DFF_P_/CLK",
+        "core_clk": "dut.\\u_clock.u_test_mux.u_combine.g_nand.u_nand .Y",
+        "rate_mux_nor_inverted": "~dut.\\u_clock.u_rate_mux.u_combine.g_nor.u_nor .Y",
+        "rate_mux_inv": "dut.\\u_clock.u_rate_mux.u_combine.g_nor.u_inv .Y",
+        "clktrunk_1_0": "dut.clktrunk_1_0.Y",
+        "clktrunk_pair_0_a": "dut.clktrunk_pair_0_a.Y",
+        "lowest_tap_slow": "dut.clktrunk_3_1.Y",
+        "highest_tap_slow": "dut.clktrunk_3_0.Y",
+        "least_high_gated_slow": "dut.\\u_core.r1$_DFF_P_ .CLK",
+        "least_high_free_slow": "dut.\\u_core.r0$_DFF_P_ .CLK",
+        "least_low_gated_slow": "dut.\\u_core.r3$_DFF_P_ .CLK",
+        "least_low_free_slow": "dut.\\u_core.r2$_DFF_P_ .CLK",
     }, include
     assert list(probes_of(include))[0] == "core_clk", include
     assert "force dut.clkgate_copy_0.ENA = 1'b1;" in include, include
+
+
+def test_mux_chain_sides_in_clock_sense():
+    code, output, include = run_script()
+    assert code == 0, output
+    assert probes_of(include, "SIDE") == {
+        "rate_mux_gate_a": "dut.\\u_clock.u_rate_mux.u_gate_a.u_cell .GCLK",
+        "rate_mux_gate_b": "dut.\\u_clock.u_rate_mux.u_gate_b.u_cell .GCLK",
+        "test_mux_gate_a": "dut.\\u_clock.u_test_mux.u_gate_a.u_cell .GCLK",
+        "test_mux_gate_b": "dut.\\u_clock.u_test_mux.u_gate_b.u_cell .GCLK",
+        "test_mux_inv_a_inverted": "~dut.\\u_clock.u_test_mux.u_combine.g_nand.u_inv_a .Y",
+        "test_mux_inv_b_inverted": "~dut.\\u_clock.u_test_mux.u_combine.g_nand.u_inv_b .Y",
+    }, include
+    assert "error({\"phase \", SIDE_NAMES[s]}" in include, include
+
+
+def test_port_buffer_is_a_side_probe():
+    netlist = changed("fxs_top.v", ".CLK(clk_hi),\n    .ENA(enable_rate_a),", ".CLK(clk_hi_buffered),\n    .ENA(enable_rate_a),")
+    netlist = netlist.replace("endmodule", " BUFx6f_ASAP7_75t_R clk_hi_port_buffer (.A(clk_hi),\n    .Y(clk_hi_buffered));\n"
+                              "endmodule", 1)
+    code, output, include = run_script(netlist=netlist)
+    assert code == 0, output
+    assert probes_of(include, "SIDE")["clk_hi_port_buffer"] == "dut.clk_hi_port_buffer.Y", include
+
+
+def test_mux_chain_cell_of_unknown_sense_fails():
+    netlist = changed("fxs_top.v", "NOR2x2_ASAP7_75t_R \\u_clock.u_rate_mux.u_combine.g_nor.u_nor ",
+                      "XOR2x2_ASAP7_75t_R \\u_clock.u_rate_mux.u_combine.g_nor.u_nor ")
+    code, output, include = run_script(netlist=netlist)
+    assert code == 1 and "inverts or not" in output, output
+    assert include == "", include
+
+
+def test_mux_gate_off_the_chain_fails():
+    netlist = changed("fxs_top.v", "u_nor  (.A(rate_a),\n    .B(rate_b),", "u_nor  (.A(rate_a),\n    .B(clk_lo),")
+    code, output, include = run_script(netlist=netlist)
+    assert code == 1 and "is not on the mux chain" in output, output
+
+
+def test_corners_share_one_probe_set():
+    stage = (CASES / "stage.csv").read_text()
+    clock = (CASES / "clock.csv").read_text()
+    swapped = stage.replace("tap,clktrunk_3_0/Y", "tap,clktrunk_3_X/Y").replace(
+        "tap,clktrunk_3_1/Y", "tap,clktrunk_3_0/Y").replace("tap,clktrunk_3_X/Y", "tap,clktrunk_3_1/Y")
+    assert swapped != stage
+    code, output, include = run_script(corners={"slow": (None, None), "typical": (stage, clock),
+                                                "fast": (swapped, clock)})
+    assert code == 0, output
+    probes = probes_of(include)
+    assert probes["lowest_tap_slow"] == "dut.clktrunk_3_1.Y" and probes["highest_tap_slow"] == "dut.clktrunk_3_0.Y", include
+    assert not any(name.endswith(("_typical", "_fast")) for name in probes), include
+    assert "lowest_tap_slow is also lowest_tap_typical, highest_tap_fast" in output, output
+
+
+def test_missing_clock_report_of_one_corner_fails():
+    code, output, include = run_script(corners={"slow": (None, None), "fast": (None, "")})
+    assert code == 1 and "no sink arrivals" in output, output
 
 
 def test_second_combine_fails():
