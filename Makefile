@@ -483,7 +483,8 @@ SWITCH_LIB_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
 SWITCH_LIBS = $(foreach vt,RVT LVT SLVT,$(addprefix $(SWITCH_LIB_DIR)/asap7sc7p5t_,AO_$(vt)_$(1)_nldm_211120.lib.gz \
   INVBUF_$(vt)_$(1)_nldm_220122.lib.gz OA_$(vt)_$(1)_nldm_211120.lib.gz SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz \
   SEQ_$(vt)_$(1)_nldm_220123.lib)) $(foreach macro,$(SWITCH_MACROS),$(SWITCH_LIB_DIR)/$(macro).lib)
-SWITCH_FAULT_NAMES = enable_on stage_removed running_bypassed request_stuck enable_open enable_high
+SWITCH_FAULT_NAMES = enable_on stage_removed running_bypassed request_stuck enable_open enable_high \
+  combine_glitch
 
 $(SWITCH_DIR)/%/fxs.sdf: $(SWITCH_NETLIST) scripts/write_sdf.tcl sdc/fxs_common.sdc
 	@test -f "$(SPEF_$*)" || { echo "switch: no SPEF $(SPEF_$*) for $*, give SPEF_$*=..."; exit 1; }

@@ -476,6 +476,13 @@ passes when its run fails with the message of its checker.
      - The gates above the gated probes are left as the design drives them
        (``+inject=gates_closed``).
      - no clock at a gated probe
+   * - combine_glitch
+     - The scan input of the test mux NAND drops for one NOR delay at each
+       rising edge of the clk_hi gate, through two added cells without
+       delays. The NAND turns the dip into a pulse narrower than its own
+       delay in the low phase of ``core_clk``, which inertial delays would
+       swallow.
+     - phase at core_clk
 
 The figures of each run are in the run record *Clock switching with layout
 delays*. Note these limits of the method. Timing checks are off, so a

@@ -14,6 +14,7 @@ FAULTS = {
     "request_stuck": "the clk_lo request is tied low",
     "enable_open": "the clk_hi clock gate enable is left unconnected",
     "enable_high": "the clk_lo clock gate enable is tied high",
+    "combine_glitch": "the scan input of the test mux combine drops for the NOR delay at each clk_hi gate rise",
 }
 
 
@@ -89,6 +90,25 @@ def main():
         high = pin_net(find_cell(text, f"{rate}.running_a"), "SETN")
         cell = find_cell(text, f"{rate}.u_gate_b.u_cell", flop=False)
         text = set_pins(text, cell, {"ENA": high})
+    elif args.fault == "combine_glitch":
+        # Form the glitch from the clk_hi gate output and the NOR output
+        # behind it, which are both high for one NOR delay after each rise.
+        # The two added cells have no delays of their own. The combine NAND
+        # turns the dip into a pulse narrower than its own delay, in the low
+        # phase of core_clk, so that inertial delays swallow it there.
+        gated = pin_net(find_cell(text, f"{rate}.u_gate_a.u_cell", flop=False), "GCLK")
+        nor = pin_net(find_cell(text, f"{rate}.u_combine.g_nor.u_nor", flop=False), "Y")
+        nand = find_cell(text, "u_clock.u_test_mux.u_combine.g_nand.u_nand", flop=False)
+        scan_side = pin_net(nand, "B")
+        text = set_pins(text, nand, {"B": "combine_glitch_b"})
+        end = text.rfind("endmodule")
+        if end < 0:
+            fail("no endmodule in the netlist")
+        added = (" wire combine_glitch_n;\n wire combine_glitch_b;\n"
+                 f" NAND2x2_ASAP7_75t_R combine_glitch_nand (.A({gated}), .B({nor}), .Y(combine_glitch_n));\n"
+                 f" AND2x2_ASAP7_75t_R combine_glitch_and (.A({scan_side}), .B(combine_glitch_n), "
+                 ".Y(combine_glitch_b));\n")
+        text = text[:end] + added + text[end:]
     elif args.fault == "enable_open":
         cell = find_cell(text, f"{rate}.u_gate_a.u_cell", flop=False)
         text = set_pins(text, cell, {"ENA": ""})
