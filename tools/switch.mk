@@ -15,9 +15,16 @@ SWITCH_MTM_SS = max
 SWITCH_MTM_FF = min
 SWITCH_OPTIONS = --threads 1 --build-threads $(SWITCH_THREADS) --timescale-override 1ns/10fs -notimingchecks
 
+# Poppy treats the cells' path delays as inertial: a pulse shorter than the
+# path delay never leaves the cell (a 15 ps pulse into a 20 ps inverter was
+# seen to vanish). It has no option for transport delays or pulse limits, but
+# it takes PATHPULSE from the SDF, so the runs read the copy with every
+# limit at zero. SWITCH_SDF=fxs.sdf runs the plain delays.
+SWITCH_SDF ?= fxs_pulse.sdf
+
 # $(call SWITCH_SIM,CORNER,NETLIST,LOG,PLUSARGS) runs the sweep once
 SWITCH_SIM = timeout $(SWITCH_TIMEOUT) $(POPPY) sim --top $(SWITCH_TOP) --seed $(SIM_SEED) $(SWITCH_OPTIONS) \
-  -sdf $(SWITCH_MTM_$(1)):$(SWITCH_TOP).dut=$(SWITCH_DIR)/$(1)/fxs.sdf +incdir+$(SWITCH_DIR)/$(1) \
+  -sdf $(SWITCH_MTM_$(1)):$(SWITCH_TOP).dut=$(SWITCH_DIR)/$(1)/$(SWITCH_SDF) +incdir+$(dir $(SWITCH_PROBES)) \
   $(CELL_MODELS) $(MACRO_MODELS) $(2) tb/$(SWITCH_TOP).sv +corner=$(1) +offsets=$(SWITCH_OFFSETS) $(4) > $(3) 2>&1
 
 # $(call SWITCH_ANNOTATED,LOG) fails unless the simulator matched every cell
@@ -25,8 +32,7 @@ SWITCH_SIM = timeout $(SWITCH_TIMEOUT) $(POPPY) sim --top $(SWITCH_TOP) --seed $
 SWITCH_ANNOTATED = grep -q -E "^\[sdf\] .*cells ([0-9]+)/\1 matched \(0 not found, 0 CELLTYPE mismatch\).*parse errors 0" $(1) \
   || { echo "switch: the SDF was not annotated in full, see the [sdf] line of $(1)"; false; }
 
-SWITCH_INPUTS = $(CELL_MODELS) $(foreach corner,$(SWITCH_CORNERS),$(SWITCH_DIR)/$(corner)/fxs.sdf \
-  $(SWITCH_DIR)/$(corner)/switch_probes.svh)
+SWITCH_INPUTS = $(CELL_MODELS) $(SWITCH_PROBES) $(foreach corner,$(SWITCH_CORNERS),$(SWITCH_DIR)/$(corner)/$(SWITCH_SDF))
 
 .PHONY: switch-sdf switch-sdf-inject
 
@@ -53,7 +59,7 @@ switch-sdf: $(SWITCH_INPUTS)
 # Each checker fed a fault, as fault/message: a netlist copy with the fault
 # planted, or the unchanged netlist with a plusarg. A case passes when its
 # run fails with that checker's message.
-SWITCH_INJECTS = \
+SWITCH_INJECTS ?= \
   enable_on/clock.source:.core_clk.rose.from.clk_lo \
   stage_removed/synchronizer:.hi.to.lo \
   running_bypassed/synchronizer:.hi.to.lo \
@@ -61,7 +67,8 @@ SWITCH_INJECTS = \
   request_stuck/switch.time:.hi.to.lo \
   enable_open/unknown.clock.core_clk: \
   +inject=enabled/drained: \
-  +inject=gates_closed/no.clock.[a-z_]*_gated:
+  +inject=gates_closed/no.clock.[a-z_]*_gated: \
+  combine_glitch/phase.core_clk:.high.phase
 
 switch-sdf-inject: $(SWITCH_INPUTS) $(foreach fault,$(SWITCH_FAULT_NAMES),$(SWITCH_DIR)/faults/$(fault).v)
 	@failed=0; \
