@@ -510,10 +510,12 @@ $(SWITCH_PROBES): $(SWITCH_NETLIST) scripts/switch_probes.py
 	  $(foreach corner,$(SWITCH_PROBE_CORNERS),--corner $(corner) $(SWITCH_STAGE_DIR)/hi_$(corner).csv \
 	  $(SWITCH_CLOCK_DIR)/hi_$(corner).csv)
 
-# The same delays with every cell path's pulse limits at zero, so that a
-# pulse narrower than a cell's delay passes the cell instead of vanishing
-$(SWITCH_DIR)/%/fxs_pulse.sdf: $(SWITCH_DIR)/%/fxs.sdf scripts/sdf_pulse_limits.py
-	$(PYTHON) scripts/sdf_pulse_limits.py $< $@.partial
+# The same delays with the pulse limits of every cell path on the clock
+# network at zero, so that a pulse narrower than a cell's delay passes the
+# cell instead of vanishing. The data paths keep theirs, because their
+# glitches do not matter here and slowed the simulation about sixfold.
+$(SWITCH_DIR)/%/fxs_pulse.sdf: $(SWITCH_DIR)/%/fxs.sdf scripts/sdf_pulse_limits.py scripts/switch_probes.py
+	$(PYTHON) scripts/sdf_pulse_limits.py $< $@.partial --netlist $(SWITCH_NETLIST)
 	@mv $@.partial $@
 
 # The probe script on its own good and bad inputs

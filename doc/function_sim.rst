@@ -317,10 +317,14 @@ appears once per offset.
 A cell delay in the simulation is inertial, so a pulse at a cell input that
 is shorter than the cell's delay would vanish there, and a glitch at a node
 of the mux chain could pass unseen. The runs therefore read a copy of each
-SDF in which every cell path has pulse limits of zero (``PATHPULSE``
-entries, written by ``scripts/sdf_pulse_limits.py``), so that every pulse
-reaches the next node with its own width. ``make sdf-pulse-test``, part of
-``make script-tests``, runs that script on a small case, good and bad.
+SDF in which every cell path of the clock network has pulse limits of zero
+(``PATHPULSE`` entries, written by ``scripts/sdf_pulse_limits.py``), so that
+every pulse on the clock network reaches the next node with its own width.
+The clock network is every cell that the three clock ports reach through
+logic and the clock input of clock gates, up to the register and macro clock
+pins. The data paths keep inertial delays, because with zero limits there
+the simulation ran about six times slower. ``make sdf-pulse-test``, part of
+``make script-tests``, runs that script on small cases, good and bad.
 
 Probes
 ------
