@@ -18,8 +18,8 @@ SWITCH_OPTIONS = --threads 1 --build-threads $(SWITCH_THREADS) --timescale-overr
 # Poppy treats the cells' path delays as inertial: a pulse shorter than the
 # path delay never leaves the cell (a 15 ps pulse into a 20 ps inverter was
 # seen to vanish). It has no option for transport delays or pulse limits, but
-# it takes PATHPULSE from the SDF, so the runs read the copy with every
-# limit at zero. SWITCH_SDF=fxs.sdf runs the plain delays.
+# it takes PATHPULSE from the SDF, so the runs read the copy whose clock
+# network has every limit at zero. SWITCH_SDF=fxs.sdf runs the plain delays.
 SWITCH_SDF ?= fxs_pulse.sdf
 
 # $(call SWITCH_SIM,CORNER,NETLIST,LOG,PLUSARGS) runs the sweep once
