@@ -513,7 +513,8 @@ $(SWITCH_PROBES): $(SWITCH_NETLIST) scripts/switch_probes.py
 # The same delays with the pulse limits of every cell path on the clock
 # network at zero, so that a pulse narrower than a cell's delay passes the
 # cell instead of vanishing. The data paths keep theirs, because their
-# glitches do not matter here and slowed the simulation about sixfold.
+# glitches do not matter here. Zero limits on the clock network make the SS
+# sweep about five times slower, and on every path half as slow again.
 $(SWITCH_DIR)/%/fxs_pulse.sdf: $(SWITCH_DIR)/%/fxs.sdf scripts/sdf_pulse_limits.py scripts/switch_probes.py
 	$(PYTHON) scripts/sdf_pulse_limits.py $< $@.partial --netlist $(SWITCH_NETLIST)
 	@mv $@.partial $@

@@ -322,8 +322,10 @@ SDF in which every cell path of the clock network has pulse limits of zero
 every pulse on the clock network reaches the next node with its own width.
 The clock network is every cell that the three clock ports reach through
 logic and the clock input of clock gates, up to the register and macro clock
-pins. The data paths keep inertial delays, because with zero limits there
-the simulation ran about six times slower. ``make sdf-pulse-test``, part of
+pins. The data paths keep inertial delays, because their glitches do not
+matter to these checks. The zero limits make each sweep about five times
+slower than with the plain delays, and zero limits on every path made it
+half as slow again. ``make sdf-pulse-test``, part of
 ``make script-tests``, runs that script on small cases, good and bad.
 
 Probes
