@@ -418,8 +418,9 @@ cycle.
      - Every high and low phase at every probe and side probe is 350 ps or
        longer, from the end of the power-up reset.
    * - unknown clock
-     - ``core_clk`` and the root are never unknown from 2 ns into the
-       power-up reset, and the sinks never from 20 cycles after it.
+     - ``core_clk`` and the next probe (the rate mux NOR2 output) are never
+       unknown from 2 ns into the power-up reset, the other probes never
+       from 20 cycles after it, and the side probes never from its end.
    * - no clock
      - Every probe shows a high and a low phase in the window of every
        switch and on each of the three clocks outside the switches, and a
