@@ -67,7 +67,7 @@ SWITCH_INJECTS ?= \
   request_stuck/switch.time:.hi.to.lo \
   enable_open/unknown.clock.core_clk: \
   +inject=enabled/drained: \
-  +inject=gates_closed/no.clock.[a-z_]*_gated: \
+  +inject=gates_closed/no.clock.[a-z_]*_gated_[a-z]*: \
   combine_glitch/phase.core_clk:.high.phase
 
 switch-sdf-inject: $(SWITCH_INPUTS) $(foreach fault,$(SWITCH_FAULT_NAMES),$(SWITCH_DIR)/faults/$(fault).v)
