@@ -312,7 +312,8 @@ and low phase of every probe on each clock outside the switches, in its
 in its ``RESULT side`` lines. A corner passes only if the simulator exits 0,
 its SDF report line shows every cell matched and no parse error, the log
 holds ``SWITCH PASS`` and no ``SWITCH FAIL``, and each of the six switches
-appears once per offset.
+appears once per offset. Each corner takes three to four minutes on one
+thread, after about a minute for each SDF.
 
 A cell delay in the simulation is inertial, so a pulse at a cell input that
 is shorter than the cell's delay would vanish there, and a glitch at a node
