@@ -626,3 +626,160 @@ Not covered by this run:
   table alone.
 - The SS and FF extractions are one RC corner, timing checks were off and no
   traffic ran, as before.
+
+Run 20 with the mux chain probed and zero pulse limits
+------------------------------------------------------
+
+A review of the clock plan found three gaps in the probes above. The
+inverted nodes of the mux chain were not probed, so a glitch there that the
+next cell swallows would not be seen. A cell delay in the simulation is
+inertial: in a two-inverter check with SDF delays, pulses of 5 and 15 ps into
+an inverter of 20 ps left no trace at its output, and one of 25 ps passed.
+And each corner picked its own taps and sinks, so an extreme of one corner
+was not measured at the other.
+
+``scripts/switch_probes.py`` now walks the mux chain back from ``core_clk``
+to the clock ports. The rate mux NOR2 and its inverter carry the rate clock
+in every mode and are probes like the others, the NOR2 read inverted so that
+its phases are those of ``core_clk``. The port buffers, the four mux gates and
+the test mux input inverters stop while their own mux selects the other side,
+so they are side probes, judged on every pulse and required to show both
+phases in the run. The taps and sinks are the union of the extremes of the
+hi stage tables (``make stage-table`` on run 20, routed, with the views'
+SPEF) and clock reports of the slow, typical and fast corners, 23 probes and
+9 side probes at both corners. The simulator offers no option for transport
+delays, but it reads ``PATHPULSE`` from the SDF, so the runs take a copy of
+each SDF in which the 2,445 paths of the 2,443 cells of the clock network
+have zero pulse limits. The commands were::
+
+    make stage-table STAGE_DB=<run 20>/6_final.odb STAGE_SPEF_DIR=<run 20>/views
+    make switch-sdf NETLIST=<run 20>/6_final.v SPEF_SS=<run 20 sign-off>/parasitics/SS.spef \
+      SPEF_FF=<run 20 sign-off>/parasitics/FF.spef SWITCH_CLOCK_DIR=<run 20>/clock SWITCH_THREADS=4
+    make switch-sdf-inject (same variables)
+
+``make switch-sdf`` took 6 min 59 s after the two SDF files (63 s, written
+side by side): 219 s for the SS sweep and 181 s for FF. The SS sweep took
+about 40 s with the plain delays, and 330 s with zero limits on every path of
+the netlist, with the same figures to 0.01 ps. Every cell of both SDF files
+was matched with no parse error, and every probe and side probe gave both
+phases. ``runs/clock-switch-sdf.csv`` now holds the 384 switches of this
+run, with the 23 probes in the same columns at both corners.
+
+Shortest phases in steady hi, in ps, high/low in the sense of ``core_clk``.
+In lo every node keeps more than 464 ps and in shift more than 2,497 ps.
+
+====================== ============================================ ============= =============
+Node                   Pin                                          SS            FF
+====================== ============================================ ============= =============
+clk_hi_port_buffer     ``clk_hi_port_buffer/Y``                     355.58/353.62 354.69/354.51
+rate_mux_gate_a        ``u_clock.u_rate_mux.u_gate_a.u_cell/GCLK``  356.31/352.89 355.00/354.20
+rate_mux_nor_inverted  ``u_clock.u_rate_mux.u_combine.g_nor.u_nor`` 356.33/352.87 354.32/354.88
+rate_mux_inv           ``u_clock.u_rate_mux.u_combine.g_nor.u_inv`` 354.09/355.11 353.87/355.33
+test_mux_gate_a        ``u_clock.u_test_mux.u_gate_a.u_cell/GCLK``  354.75/354.45 354.05/355.15
+test_mux_inv_a_inverted ``u_clock.u_test_mux.u_combine.g_nand.``    355.51/353.69 354.38/354.82
+                       ``u_inv_a``
+core_clk               ``u_clock.u_test_mux.u_combine.g_nand.``     350.32/358.88 352.19/357.01
+                       ``u_nand``
+====================== ============================================ ============= =============
+
+The side probes are measured over the whole run, so their figures for the
+rate mux gates and the port buffers include the phases of their own clock
+while it is not selected. ``clk_lo`` and ``scan_clk`` keep more than 469 ps
+and 2,497 ps at every node of their sides. The figures agree with the stage
+table to 0.3 ps (the NOR2 reads 356.36/352.64 ps there at SS). Every node of
+the mux chain meets both phases at both corners, the lowest being the low
+phase of 352.87 ps at the NOR2 output at SS.
+
+The union adds ``clktrunk_3_1``, the stage above the lowest tap at FF
+(``clktrunk_5_4``), and that tap to the SS run, and ``clktrunk_1_1``,
+``clktrunk_3_2``, ``clktrunk_pair_3_a`` and the lowest tap at SS
+(``clktrunk_5_9``) to the FF run, with the sinks of all three corners. Both
+are measured where they were not before. At SS the FF tap misses too::
+
+    RESULT failures phase clktrunk_3_1 3458 count
+    RESULT failures phase lowest_tap_fast 3458 count
+
+====================== ============= ============= ============= =============
+Probe                  Pin           SS            FF            Insertion SS
+====================== ============= ============= ============= =============
+clktrunk_1_0           clktrunk_1_0  346.96/362.24 348.93/360.27 150.1
+clktrunk_1_1           clktrunk_1_1  347.04/362.16 348.98/360.22 149.3
+clktrunk_3_1           clktrunk_3_1  349.53/359.67 351.63/357.57 252.4
+clktrunk_3_2           clktrunk_3_2  349.43/359.77 351.27/357.93 241.7
+lowest_tap_slow        clktrunk_5_9  349.49/359.71 352.27/356.93 310.3
+lowest_tap_fast        clktrunk_5_4  349.57/359.63 351.98/357.22 312.5
+highest_tap_slow       clktrunk_5_0  352.58/356.62 353.27/355.93 302.4
+====================== ============= ============= ============= =============
+
+So SS fails at six probes, each at every ``clk_hi`` cycle (3,458 failures
+each), and FF at ``clktrunk_1_0`` and ``clktrunk_1_1`` (3,456 each), against
+one at FF before. All are trunk stages or taps of the open rows
+``core_clk_phase`` and ``switch_sdf``. Every sink probe of the three corners
+meets both phases at both corners (lowest 351.19 ps, the low phase of
+``least_low_gated_slow`` at SS). Every switch again ended within 5.38 cycles
+of ``clk_lo`` at SS and 5.32 at FF, and within the switch windows no probe
+had a phase shorter than outside them.
+
+``make switch-sdf-inject`` ran the nine cases at SS in 20 min 52 s. Eight
+were caught at their own checks, with the same first messages as before::
+
+    inject: enable_on caught at ERROR [12.103 ns] clock source: core_clk rose from clk_lo while clk_hi selected
+    inject: stage_removed caught at ERROR [49.494 ns] synchronizer: hi to lo, first clk_lo pulse on edge 2 of its synchronizer, at least 3
+    inject: running_bypassed caught at ERROR [49.494 ns] synchronizer: hi to lo, first clk_lo pulse on edge 2 of its synchronizer, at least 3
+    inject: enable_high caught at ERROR [13.990 ns] phase core_clk: low phase of 318.91 ps, limit 350 ps
+    inject: request_stuck caught at ERROR [68.247 ns] switch time: hi to lo, no edge of clk_lo at core_clk 30.2 ns after the request
+    inject: enable_open caught at ERROR [10.628 ns] unknown clock core_clk: x
+    inject: enabled caught at ERROR [74.211 ns] drained: STATUS 00000000 after 4 reads before hi to lo, switch refused
+    inject: combine_glitch caught at ERROR [13.280 ns] phase core_clk: high phase of 7.74 ps, limit 350 ps
+
+``gates_closed`` failed at its own check too (``no clock
+least_high_gated_slow: no edge within a cycle for the insertion in hi``,
+194 to 196 failures at each of the five gated probes), but the message that
+the target expects still named the probe without its corner, so the target
+counted the case as not caught and failed. The expected message now takes
+the corner suffix.
+
+The probes of the mux chain also show more of the planted faults. With
+``enable_on`` the rate mux output gives a low phase of 185.0 ps in test mode
+(14 failures at each of its two probes), where the test mux keeps it from
+``core_clk``. With ``enable_high`` the shortest low phase at ``core_clk`` is
+now 6.21 ps, against 22.7 ps on run 19 and 21.1 ps on run 17 with inertial
+delays, and the rate mux nodes and the test mux gate fail as well.
+
+Planted glitch
+~~~~~~~~~~~~~~
+
+The new case ``combine_glitch`` adds two cells without delays that drop the
+scan input of the test mux NAND2 for one NOR2 delay (about 12 ps) at each
+rise of the ``clk_hi`` gate, while ``core_clk`` is low. The NAND2 turns it
+into a high pulse of 7.74 ps at ``core_clk``, narrower than its own delay.
+With zero pulse limits it is caught at once::
+
+    inject: combine_glitch caught at ERROR [13.280 ns] phase core_clk: high phase of 7.74 ps, limit 350 ps
+    inject: combine_glitch: RESULT failures phase core_clk 13895 count
+
+The same case run on the plain SDF (``SWITCH_SDF=fxs.sdf``, 44 s) fails only
+with the six trunk failures of the unchanged netlist, so the NAND2 swallowed
+the pulse and it was not caught::
+
+    inject: combine_glitch failed without the message phase.core_clk:.high.phase
+
+The pulse did not reach the trunk probes below ``core_clk``. The pulse
+limits cover cell paths only, and the wire delays of the SDF stay inertial.
+The 7.74 ps pulse leaves the first trunk inverter about 9.8 ps wide by its
+SDF delays, and the wire from there to ``clktrunk_1_0`` has a delay of about
+16 ps, which most likely swallowed it. A glitch that is narrower than a wire
+delay of the trunk is therefore seen only at a probe above that wire. The
+wires of the mux chain have delays under 1 ps.
+
+Not covered by this run:
+
+- Wire delays stay inertial, as above, so a glitch narrower than a wire
+  delay can still vanish between two probes.
+- The side probes report their shortest phases over the whole run, not per
+  switch window, and their figures are not in ``switch.csv``.
+- Only the trunk stages of the clock's own polarity on the paths to the
+  picked taps are probed. The inverted trunk stages and the other taps were
+  measured by the stage table alone.
+- The SS and FF extractions are one RC corner, timing checks were off and no
+  traffic ran, as before.
