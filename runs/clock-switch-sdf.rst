@@ -734,7 +734,9 @@ were caught at their own checks, with the same first messages as before::
 
 ``gates_closed`` failed at its own check too (``no clock
 least_high_gated_slow: no edge within a cycle for the insertion in hi``,
-194 to 196 failures at each of the five gated probes), but the message that
+194 to 196 failures at five of the six gated probes, while
+``least_low_gated_fast`` behind the order gate of a scheduler engine got its
+clock through the gate as the design drives it), but the message that
 the target expects still named the probe without its corner, so the target
 counted the case as not caught and failed. The expected message now takes
 the corner suffix.
