@@ -739,7 +739,14 @@ least_high_gated_slow: no edge within a cycle for the insertion in hi``,
 clock through the gate as the design drives it), but the message that
 the target expects still named the probe without its corner, so the target
 counted the case as not caught and failed. The expected message now takes
-the corner suffix.
+the corner suffix, and the case alone passed the target in 3 min 56 s::
+
+    make switch-sdf-inject (same variables) SWITCH_INJECTS=+inject=gates_closed/no.clock.[a-z_]*_gated_[a-z]*:
+    inject: gates_closed caught at ERROR [24.532 ns] no clock least_high_gated_slow: no edge within a cycle for the insertion in hi
+
+The whole target was not run again with that message, and
+``least_high_gated_slow`` and ``least_high_gated_fast`` also read 66 and 64
+unknown clocks there, from gate enables that the design leaves unknown.
 
 The probes of the mux chain also show more of the planted faults. With
 ``enable_on`` the rate mux output gives a low phase of 185.0 ps in test mode
