@@ -57,7 +57,7 @@ $(STAMPS)/place.hash: $(STAMPS)/floorplan.hash FORCE
 	$(STAMP) $@ $< flow/scan_stitch.tcl flow/place_repair.tcl --settings flow/config.mk:place
 
 $(STAMPS)/cts.hash: $(STAMPS)/place.hash FORCE
-	$(STAMP) $@ $< flow/pre_cts.tcl flow/clock_trunk.tcl flow/gated_trees.tcl flow/post_cts.tcl flow/trunk_balance.tcl tools/cts_estimate.tcl --settings flow/config.mk:cts
+	$(STAMP) $@ $< flow/pre_cts.tcl flow/clock_trunk.tcl flow/gated_trees.tcl flow/post_cts.tcl flow/trunk_balance.tcl flow/clock_sizes.tcl flow/clock_sizes.txt tools/cts_estimate.tcl --settings flow/config.mk:cts
 
 $(STAMPS)/route.hash: $(STAMPS)/cts.hash FORCE
 	$(STAMP) $@ $< --settings flow/config.mk:route
@@ -405,6 +405,23 @@ STAGE_TAG_slow = SS
 STAGE_TAG_typical = TT
 STAGE_TAG_fast = FF
 STAGE_TABLES = $(foreach mode,$(STAGE_MODES),$(foreach corner,$(STAGE_CORNERS),$(STAGE_DIR)/$(mode)_$(corner).csv))
+
+# Clock cell sizes for the duty-cycle budget
+#
+# Searches the sizes of the mux chain, the trunk and the tree cells on the
+# extreme paths of the stage tables, with the routed layout's extracted wires
+# at SS, TT and FF in hi, and writes flow/clock_sizes.txt, which the tree
+# step applies. Name the run that the layout comes from in CLOCK_SIZES_RUN.
+CLOCK_SIZES_DB ?= $(FINAL_ODB)
+CLOCK_SIZES_SPEF_DIR ?= $(VIEWS)
+CLOCK_SIZES_PASSES = 6
+
+.PHONY: clock-sizes
+clock-sizes:
+	@test -n "$(CLOCK_SIZES_RUN)" || { echo "clock-sizes: name the layout's run in CLOCK_SIZES_RUN"; exit 1; }
+	$(PYTHON) scripts/clock_sizes.py --router $(ROUTER_EXE) --db $(CLOCK_SIZES_DB) --spef-dir $(CLOCK_SIZES_SPEF_DIR) \
+	  --stage-dir $(STAGE_DIR) --out flow/clock_sizes.txt --work $(BUILD)/clock_sizes --run "$(CLOCK_SIZES_RUN)" \
+	  --passes $(CLOCK_SIZES_PASSES)
 STAGE_SPEF = $(if $(STAGE_SPEF_DIR),$(STAGE_SPEF_DIR)/fxs_top_$(STAGE_TAG_$(1)).spef)
 
 .PHONY: stage-table stage-table-placed

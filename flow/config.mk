@@ -81,15 +81,21 @@ export PRE_CTS_TCL = $(FXS_ROOT)/tools/cts_estimate.tcl
 # trunk-table) so that the sinks of the placed tree centre in the window.
 export CLOCK_TRUNK_CELLS = INVx5_ASAP7_75t_SL INVx13_ASAP7_75t_SL INVx6_ASAP7_75t_SL INVx6_ASAP7_75t_SL INVx11_ASAP7_75t_SL INVx11_ASAP7_75t_SL
 export CLOCK_TRUNK_COLUMNS = 8
+# Sizes of the clock path cells that the duty-cycle budget sets, written by
+# make clock-sizes from a routed layout (flow/clock_sizes.tcl)
+export CLOCK_SIZES_FILE = $(FXS_FLOW)/clock_sizes.txt
+# Cells of the test mux that stand at the centre of the core, beside the
+# trunk's first pair
+export CLOCK_ROOT_CELLS = u_clock.u_test_mux.u_gate_a.u_cell u_clock.u_test_mux.u_gate_b.u_cell u_clock.u_test_mux.u_combine.g_nand.u_inv_a u_clock.u_test_mux.u_combine.g_nand.u_inv_b u_clock.u_test_mux.u_combine.g_nand.u_nand
 # Inverter pairs that delay the early taps after the tree, about 18 ps a
 # pair at SS (flow/trunk_balance.tcl)
 export CLOCK_TRUNK_PAIR_CELL = INVx4_ASAP7_75t_SL
 export CLOCK_TRUNK_PAIR_STEP = 18
-# Slew that the local trees aim at on the register clock pins, in ps. The
-# shortest edges lengthen the high phase most, and at 60 ps the high phase
-# at SS spread over 6.0 ps of the placed tree instead of 7.4 ps. The hook
-# passes it to the tree builder.
-export CLOCK_TREE_SLEW = 60
+# Slew that the local trees aim at on the register clock pins, in ps. A
+# BUFx12f lengthens the high phase by about 1 ps at SS with a sharp input
+# edge and by up to 5 ps with a 70 ps one, so the trees aim at 45 ps. The
+# hook passes it to the tree builder.
+export CLOCK_TREE_SLEW = 45
 
 # Give every level above the registers double width and spacing, so that
 # the routed trunk follows the estimate. Repeaters may stand up to 120 um

@@ -109,6 +109,7 @@ estimate_parasitics -placement
 
 # Balance the taps of the clock trunk, then legalize the new cells
 source [file join [file dirname [info script]] trunk_balance.tcl]
+source [file join [file dirname [info script]] clock_sizes.tcl]
 detailed_placement
 estimate_parasitics -placement
 

@@ -21,6 +21,31 @@ if {$swapped_gates == 0} {
 }
 puts "pre_cts: $swapped_gates clock gates swapped to ICGx8DC_ASAP7_75t_SL"
 
+# Move the test mux to the centre of the core
+# The clock trunk starts at the test mux output, and its first inverter
+# pair then stands beside it with no wire between them. With the mux at the
+# clock ports, the 60 um from the first inverter up to the centre pair
+# slowed the second inverter's input edge, and the pair cut the high phase
+# by 3.6 ps at SS and 4.8 ps at FF. The long wire now lies ahead of the test
+# mux clock gates, and the mux cell sizes set its share.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core_area [$block getCoreArea]
+set centre_x [expr {([$core_area xMin] + [$core_area xMax]) / 2}]
+set centre_y [expr {([$core_area yMin] + [$core_area yMax]) / 2}]
+set moved {}
+foreach name $::env(CLOCK_ROOT_CELLS) {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    error "clock root cell $name is not in the design"
+  }
+  set offset [expr {[llength $moved] * round(1.08 * $dbu)}]
+  $inst setLocation [expr {$centre_x - round(4.0 * $dbu) + $offset}] [expr {$centre_y - round(2.7 * $dbu)}]
+  $inst setPlacementStatus PLACED
+  lappend moved $name
+}
+puts "pre_cts: [llength $moved] test mux cells moved to the centre of the core"
+
 # Take the macros' clock pins off the core clock, so that the tree builder
 # puts them on no macro tree of their own. Each pin is kept with the nearest
 # flop on the same net, in a global because hooks are sourced inside a
