@@ -772,7 +772,11 @@ margin (see Phase margin under Sizes and margins).
 
 The test-mux combine shortens the high phase more than the NOR2 pair (see
 Duty-cycle budget under Sizes and margins), but an inverter at the root of the
-tree cost far more, as the run record *Clock tree rounds* shows. The test
+tree cost far more, as the run record *Clock tree rounds* shows. The layout
+places the test mux at the centre of the core, beside the first pair of the
+clock trunk, and takes the sizes of the mux cells from the same search as the
+trunk's (*Clock distribution rounds of release 1.2*). The cells keep their
+functions, so the combine table above holds for every size. The test
 enable of the mux gates is tied low, so that scan shift cannot open both
 inputs of a mux. The mux flops have an asynchronous reset and are kept out of
 the scan chains.
@@ -811,7 +815,9 @@ Hold uncertainty is 8 ps in all modes. The three clocks are asynchronous to
 each other, and the only signals that cross between them are the two mux
 selects and ``rst_n``. No high or low phase at ``core_clk`` may be shorter
 than 350 ps. Both phases are measured at every ``core_clk`` sink from the rise
-and fall arrivals, at all corners, in hi and lo.
+and fall arrivals, at all corners, in hi and lo, and at every node of the
+clock tree that carries ``core_clk``'s polarity, from the test mux output
+down (``make stage-table``).
 
 One clock tree serves both rates. Through both muxes, its insertion delay must
 stay within 450 ps and its skew within 60 ps, in hi and lo, with the macro

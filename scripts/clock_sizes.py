@@ -74,18 +74,26 @@ def run_all(sessions, command, tag=None):
     return [session.tagged(tag) for session in sessions]
 
 
-def score(phases, period, bound):
-    """Give the least margin to the bound, and a score that also weighs the next worst."""
+def score(phases, period, bound, first_sink, sink_margin):
+    """Give the least margin to the bound, and a score that also weighs the next worst.
+
+    The sinks come last in each list. A sink under the bound plus its own
+    margin costs far more than any other pin, so that the registers keep
+    their phases while the tree's inner nodes take what is left.
+    """
     margins = []
     worst = None
+    worst_sink = None
     for corner, values in phases.items():
         for index, high in enumerate(values):
             margin = min(high, period - high) - bound
             margins.append(margin)
             if worst is None or margin < worst[0]:
                 worst = (margin, corner, index, high)
+            if index >= first_sink and (worst_sink is None or margin < worst_sink):
+                worst_sink = margin
     lowest = heapq.nsmallest(30, margins)
-    return worst[0] + 0.3 * sum(lowest) / len(lowest), worst
+    return worst[0] + 0.3 * sum(lowest) / len(lowest) - 20.0 * max(0.0, sink_margin - worst_sink), worst
 
 
 def main():
@@ -102,6 +110,7 @@ def main():
     parser.add_argument("--bound", type=float, default=350.0)
     parser.add_argument("--max-insertion", type=float, default=440.0)
     parser.add_argument("--max-skew", type=float, default=48.0)
+    parser.add_argument("--sink-margin", type=float, default=0.3)
     args = parser.parse_args()
 
     # Take the pins and tree buffers of the stage tables' extreme paths
@@ -133,6 +142,7 @@ def main():
     sessions = [Session(args, corner) for corner in CORNERS]
     run_all(sessions, "source scripts/clock_sizes.tcl")
     names = run_all(sessions[:1], 'puts "names [names]"', "names")[0]
+    first_sink = len(names) - int(run_all(sessions[:1], 'puts "sinks [sink_count]"', "sinks")[0][0])
     print(f"clock_sizes: {len(names)} judged pins a corner, {len(buffers)} tree buffers and {len(gates)} clock gates"
           " on the extreme paths")
 
@@ -147,7 +157,7 @@ def main():
         values = run_all(sessions, 'puts "phases [phases]"', "phases")
         timing = run_all(sessions, 'puts "arrivals [arrivals]"', "arrivals")
         value, worst = score({session.corner: [float(value) for value in row] for session, row in zip(sessions, values)},
-                             args.period, args.bound)
+                             args.period, args.bound, first_sink, args.sink_margin)
         return value, worst, [(float(late), float(late) - float(early)) for late, early in timing]
 
     # Charge each picosecond of insertion delay at SS and of skew over their caps

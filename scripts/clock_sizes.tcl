@@ -85,6 +85,11 @@ proc arrivals {} {
   return [format "%.2f %.2f" [tcl::mathfunc::max {*}$late] [tcl::mathfunc::min {*}$late]]
 }
 
+proc sink_count {} {
+  global sinks
+  return [llength $sinks]
+}
+
 proc names {} {
   global judged
   return [lmap pin $judged {get_full_name $pin}]
