@@ -21,7 +21,7 @@ include tools/function.mk
 include tools/gatesim.mk
 include tools/assert.mk
 
-.PHONY: ci script-tests signoff-function mutants-seed2 signoff-early signoff-layout place-timing synth-def
+.PHONY: ci script-tests clock-reduce-test signoff-function mutants-seed2 signoff-early signoff-layout place-timing synth-def
 .PHONY: all floorplan place cts route final model bench ci-flow check-floorplan check-floorplan-test picture picture-units FORCE
 all: final
 
@@ -175,7 +175,12 @@ ci: script-tests function-sim bench-assert bench-assert-inject signoff-function 
 
 # The project's checks on their own good and bad inputs
 script-tests: check-floorplan-test check-views-test check-liberty-test targets-test check-sdc-test stage-check-test \
-  switch-probes-test sdf-pulse-test
+  switch-probes-test sdf-pulse-test clock-reduce-test
+
+# The merge of clock gate copies ahead of the equivalence proof, on its own
+# good and bad netlists
+clock-reduce-test:
+	$(PYTHON) tests/test_clock_reduce.py
 
 # Protocol models, by their own make fragment where there is one
 ifeq ($(wildcard murphi/model.mk),)
