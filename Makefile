@@ -161,9 +161,6 @@ signoff-early: $(FLOW_RESULTS)/3_place.odb
 # (signoff-early).
 #
 # Prove the final netlist with the sign-off command's equiv and rtl checks.
-# The project's own proof of the final netlist (make equiv) ends without an
-# answer since the clock trunk copies clock gates, so CI runs that proof on
-# the synthesized netlist instead.
 SIGNOFF_LAYOUT = placement,macros,grid,routing,parasitics,slack,equiv,rtl
 signoff-layout: $(FLOW_RESULTS)/6_final.gds
 	signoff run signoff/fxs.toml --only $(SIGNOFF_LAYOUT) --out build/signoff/layout
@@ -172,6 +169,7 @@ signoff-layout: $(FLOW_RESULTS)/6_final.gds
 ci: script-tests function-sim bench-assert bench-assert-inject signoff-function ci-flow signoff-early signoff-layout
 	$(MAKE) --no-print-directory fourstate-final scan-final
 	$(MAKE) equiv-synth
+	$(MAKE) equiv
 
 # The project's checks on their own good and bad inputs
 script-tests: check-floorplan-test check-views-test check-liberty-test targets-test check-sdc-test stage-check-test \

@@ -1557,13 +1557,14 @@ Skew and insertion meet their limits at every corner in both rates on run
 20, so the PCS and MAC slices can be balanced to the insertion table above.
 
 The project's own equivalence proof of the final netlist against the RTL
-(``make equiv``) ends without a result on run 20. The clock gate copies of
-the trunk and the timing repairs defeat its matching of registers, and a
-netlist with the copies merged back gave no result either. The sign-off
+(``make equiv``) first merges the clock gate copies of the trunk back into
+the gates of their registers, because the equivalence checker finds no
+relation between the registers while the copies stand. On run 20 it then
+proves all 5,554 compare points in 80 s (*Tools*, Equivalence). The sign-off
 command's equivalence of the final against the synthesized netlist and its
-comparison of the final netlist with the RTL both pass on run 20. The latter
-proves all but 24 of 90,896 compare points and holds those 24 to 20,000
-random cycles.
+comparison of the final netlist with the RTL both pass on run 20 too. The
+latter proves all but 24 of 90,896 compare points and holds those 24 to
+20,000 random cycles.
 
 The block has these further limits:
 
