@@ -54,11 +54,14 @@ synth-timing: $(SYNTH_NETLIST)
 # stands in for its gate. The proof therefore reads a copy of the netlist in
 # which every gate copy is merged back into the gate that clocks its
 # registers in the flow's input netlist, after the merge has shown that both
-# have the same clock, enable and test inputs.
+# have the same clock, enable and test inputs. The merged netlist is proved
+# against the final one register by register, with the copies taken for
+# their gates, and then against the RTL.
 EQUIV_NETLIST ?= $(FLOW_RESULTS)/6_final.v
 EQUIV_REFERENCE ?= $(FLOW_RESULTS)/1_2_yosys.v
 EQUIV_DIR = $(BUILD)/equiv
 EQUIV_MERGED = $(BUILD)/equiv_netlist/fxs_top.v
+EQUIV_MERGE_DIR = $(BUILD)/equiv_merge
 EQUIV_LIB_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
 EQUIV_LIBS = $(wildcard $(EQUIV_LIB_DIR)/asap7sc7p5t_*_*VT_SS_nldm_2*.lib*) \
   $(foreach macro,fakeram_256x128 fakeram7_256x32 fakeregfile_32x46 fakeram7_64x256,$(EQUIV_LIB_DIR)/$(macro).lib)
@@ -70,12 +73,13 @@ EQUIV_ENV = GATESYN=$(GATESYN) EQCHECK=$(EQCHECK) EQCHECK_THREADS=$(THREADS)
 equiv: $(EQUIV_NETLIST) $(EQUIV_REFERENCE)
 	@mkdir -p $(dir $(EQUIV_MERGED))
 	$(call EQUIV_MERGE,$(EQUIV_NETLIST)) > $(EQUIV_MERGED)
+	$(EQUIV_ENV) bash tools/eqcheck_pair.sh $(EQUIV_MERGED) $(EQUIV_NETLIST) $(EQUIV_MERGE_DIR)
 	$(EQUIV_ENV) bash tools/eqcheck.sh $(EQUIV_MERGED) $(EQUIV_DIR) $(NUM_GROUPS)
 
 # Plant two faults in copies of the final netlist, each of which the proof
 # must stop at: an inverted register input behind a gate copy, which eqcheck
 # must find, and a gate copy on another gate's enable, which the merge must
-# refuse
+# refuse and the proof of the merge must not pass
 EQUIV_INJECT = $(BUILD)/equiv_inject
 EQUIV_INVERTED = u_output.gen_pair[1].data_q[100]$$_DFF_P_
 
@@ -94,6 +98,9 @@ equiv-inject: $(EQUIV_NETLIST) $(EQUIV_REFERENCE)
 	  echo "equiv-inject: FAIL, the merge took clkgate_copy_0 on another enable"; exit 1; fi
 	@grep "differ at ENA" $(EQUIV_INJECT)/enable.log \
 	  || { cat $(EQUIV_INJECT)/enable.log; echo "equiv-inject: FAIL, the merge stopped for another reason"; exit 1; }
+	$(call EQUIV_MERGE,$(EQUIV_NETLIST)) > $(EQUIV_INJECT)/merged.v
+	@if $(EQUIV_ENV) bash tools/eqcheck_pair.sh $(EQUIV_INJECT)/merged.v $(EQUIV_INJECT)/enable.v $(EQUIV_INJECT)/pair; then \
+	  echo "equiv-inject: FAIL, the proof of the merge passed clkgate_copy_0 on another enable"; exit 1; fi
 	@echo "equiv-inject: PASS, both planted faults are caught"
 
 # Show the checker's limit on the small case of one clock gate and its copy:
