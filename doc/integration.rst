@@ -1559,8 +1559,10 @@ Skew and insertion meet their limits at every corner in both rates on run
 The project's own equivalence proof of the final netlist against the RTL
 (``make equiv``) first merges the clock gate copies of the trunk back into
 the gates of their registers, because the equivalence checker finds no
-relation between the registers while the copies stand. On run 20 it then
-proves all 5,554 compare points in 80 s (*Tools*, Equivalence). The sign-off
+relation between the registers while the copies stand, and proves the
+merged netlist equal to the final one register by register. On run 20 it
+then proves all 5,554 compare points against the RTL, 70 s in all (*Tools*,
+Equivalence). The sign-off
 command's equivalence of the final against the synthesized netlist and its
 comparison of the final netlist with the RTL both pass on run 20 too. The
 latter proves all but 24 of 90,896 compare points and holds those 24 to
