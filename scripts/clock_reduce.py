@@ -136,15 +136,20 @@ def remove_trunk(netlist, pattern):
     if unreached:
         raise SystemExit(f"clock_reduce: {len(unreached)} trunk nets are not reached from {root}")
 
-    # Move the loads of even nets to the root, and refuse an odd net with a load
+    # Refuse an odd net with a load outside the trunk
+    for name, (master, pins) in netlist.instances.items():
+        if name in trunk:
+            continue
+        for net in pins.values():
+            odd = [part for part in NAME.findall(net) if parity.get(part, 0) % 2]
+            if odd:
+                raise SystemExit(f"clock_reduce: {odd[0]} inverts the clock and drives {name}")
+
+    # Move the loads of even nets to the root
     moved = 0
     for net, count in parity.items():
-        if net == root:
-            continue
-        others = [(name, pin) for name, pin in loads.get(net, []) if name not in trunk]
-        if count % 2 and others:
-            raise SystemExit(f"clock_reduce: {net} inverts the clock and drives {others[0][0]}")
-        moved += replace_net(netlist, net, root, skip=trunk)
+        if net != root:
+            moved += replace_net(netlist, net, root, skip=trunk)
     for name in trunk:
         del netlist.instances[name]
     print(f"clock_reduce: removed {len(trunk)} inverters between {root} and {moved} pins", file=sys.stderr)
