@@ -15,6 +15,13 @@ calendar model of the *Requena-FXS protocol models* found, fixed in the RTL
 after the freeze. T1 and T2 are faults that the testbench showed after the
 RTL freeze.
 
+F1 to F5 and V1 to V4 come from a reading of release 1.1 against its own
+records, made before the clock distribution of release 1.2 was planned. The
+plan for the new mux chain and trunk was then read by one reviewer with only
+the requirements, this specification and the plan, which gave P1 to P9. The
+covering runs are in the run record *Clock distribution rounds of release
+1.2*.
+
 Runs of the main testbench are named by its ``test=`` argument, and runs of
 the clock and reset simulation by their own names.
 
@@ -320,3 +327,157 @@ the clock and reset simulation by their own names.
        and fails on the frozen RTL with 104 overflows. Deskew model runs of
        each flush order, which check the order but are too small to show the
        loss.
+   * - F1
+     - Run 20 at SS in hi: core_clk reads 350.0 ps of high phase, the
+       trunk's first inverter pair shortens it by 3.6 ps to 346.4 ps at the
+       centre pair, and the later levels and trees lengthen it again by up to
+       11.7 ps at the sinks. The first pair corrects the mean at the root.
+     - high
+     - The test mux moves to the centre of the core beside the trunk's first
+       pair, so no wire lies between the two inverters of that pair, and the
+       phase is budgeted stage by stage from the clock port (*Requena-FXS
+       specification*, Duty-cycle budget).
+     - ``make stage-table`` on the routed layout at SS, TT and FF in hi and
+       lo, part of ``make signoff`` (*Clock distribution rounds of release
+       1.2*).
+   * - F2
+     - The mux chain costs 100.4 ps of the 450 ps insertion delay at SS on
+       run 20 before the trunk starts.
+     - medium
+     - The mux chain is a part of the stage table and of the insertion
+       figure, and its cells are sized with the rest of the clock path.
+     - ``make stage-table``, ``make clock-report``.
+   * - F3
+     - Run 20: insertion delay 448.4 ps at SS (1.6 ps under the limit), setup
+       +9.8 ps in hi at SS against +39.9 ps on run 19 with the same RTL.
+     - medium
+     - Goals of at most 430 ps and at least +25 ps, with the worst path's
+       launch and capture clock arrivals read before any change; the size
+       search charges insertion delay and skew over their caps.
+     - Sign-off run of the release layout, ``make clock-report``.
+   * - F4
+     - Clock power on the linecard load: 32.0 mW in hi and 27.0 mW in lo on
+       run 20, against 25.6 and 21.5 mW on run 19.
+     - low
+     - Goal of run 19's figures; gate copies, trunk width and padding are
+       removed only where measured.
+     - ``make power`` on the release layout.
+   * - F5
+     - The project's own equivalence proof of the final netlist ends without
+       an answer since the clock gates were copied.
+     - medium
+     - The checker pairs clock gates as registers, and a copy has no
+       partner in the RTL. ``make equiv`` now merges each copy's registers
+       back onto the gate that clocks them, proves that merge against the
+       final netlist, and then proves the merged netlist against the RTL
+       (*Tools*, Equivalence).
+     - ``make equiv`` on the release layout, ``make equiv-inject``,
+       ``make equiv-copy-case``.
+   * - V1
+     - One mean correction at the taps: the lowest tap reads 349.06 ps and the
+       sink with the least low phase 350.60 ps, 9.34 ps apart against a
+       window of 9.2 ps.
+     - high
+     - Each tap, the mux chain and the tree cells on the extreme paths are
+       sized from the routed layout's phases of all sinks at SS, TT and FF
+       together (``make clock-sizes``).
+     - ``make stage-table``.
+   * - V2
+     - The checks that close the phase rows did not measure the taps.
+     - high
+     - The stage table times every stage from the port to the highest,
+       lowest and shortest-phase pin below each tap, on the routed layout,
+       and fails below 350 ps in either phase.
+     - ``make stage-table`` and its tests in ``make script-tests``.
+   * - V3
+     - Inverter pairs as a phase correction give 0.8 to 1.5 ps for 18 ps of
+       delay at SS.
+     - medium
+     - Corrections are made by the sizes of existing cells, and the size
+       search charges any insertion delay over its cap.
+     - ``make clock-sizes``, ``make clock-report``.
+   * - V4
+     - The switching probes found core_clk by an instance name and picked
+       sinks by arrival.
+     - medium
+     - core_clk is found by its clock cone, and the probes are every mux
+       chain node, every polarity stage to the lowest and highest tap of
+       the three corners' stage tables, those taps and the least-margin
+       sinks.
+     - ``make switch-sdf``, ``make switch-sdf-inject``, probe tests in
+       ``make script-tests``.
+   * - P1
+     - The 1.2 plan's budget did not add up at its lower end: core_clk at
+       351.5 ps with three trunk pairs at -0.5 ps each puts the taps at
+       350.0 ps, and one balancing pair at -1.5 ps takes a tap to 348.5 ps.
+     - high
+     - The phase is judged as a sum along each path from the port to every
+       sink, in the stage table, and the sizes are searched against that
+       sum at all corners together instead of by a window per part.
+     - ``make stage-table``, ``make clock-sizes``.
+   * - P2
+     - The upper end did not close either: a tap whose tree lengthens the
+       high phase by up to 8.7 ps must sit at 349.4 ps for its sinks to stay
+       under 358.1 ps, and resizing the tap inverter alone cannot cut the
+       tree's own lengthening.
+     - high
+     - The trees aim at a 45 ps slew, and the size search includes the tree
+       buffers and clock gates on each tap's extreme paths, judged with
+       every core_clk sink on the routed wires.
+     - ``make stage-table``, *Clock distribution rounds of release 1.2*.
+   * - P3
+     - One size for each trunk level cannot reach the pair windows: the
+       pairs of one level spread by 1.6 to 3.7 ps between instances.
+     - high
+     - Every trunk inverter is sized on its own by the search.
+     - ``make clock-sizes``, ``make stage-table``.
+   * - P4
+     - Moving the third trunk level inward along its arm leaves the inner
+       fourth-level inverter 35 um from it and the outer one 107 um, about
+       +2.7 ps of pair residual on eight taps.
+     - medium
+     - The third level stays at its fork in every round. Moving the first
+       level half way to the centre pair instead (run 21a) put 30 um of wire
+       on the test mux NAND2 and cut core_clk's high phase by 10 ps, so that
+       move was dropped too.
+     - Runs 21a to 21h in *Clock distribution rounds of release 1.2*.
+   * - P5
+     - Cutting only the latest taps leaves the balanced taps near 448 ps, so
+       the 430 ps goal is missed, and a tap correction after balancing moves
+       the skew.
+     - medium
+     - The size search charges insertion delay at SS over 440 ps and skew
+       over 48 ps; balancing runs before the sizes are applied.
+     - ``make clock-report``.
+   * - P6
+     - Sinks in opposite halves share the tree only down to the first trunk
+       level, so the derates cost about 33 ps of hold and setup on paths
+       between them, and delaying a whole capture tap for setup takes hold
+       from every path into it.
+     - medium
+     - No tap is delayed for setup. Hold is judged in every mode by the
+       sign-off run, with the flow's 15 ps hold margin.
+     - Sign-off run of the release layout, hi, lo, shift and capture.
+   * - P7
+     - The stage table listed only the highest and lowest sink below each
+       tap, so a clock gate output at 349.6 ps between them could go unseen,
+       and a sink above 359.2 ps passed.
+     - medium
+     - The table also follows the path to the pin with the shortest phase
+       below each tap, and judges both phases of every pin.
+     - ``make stage-table`` and its tests in ``make script-tests``.
+   * - P8
+     - The mux chain resize was chosen at SS only and at the old load of
+       core_clk.
+     - low
+     - The chain cells are searched with the trunk at SS, TT and FF on the
+       routed layout.
+     - ``make clock-sizes``.
+   * - P9
+     - The switching simulation did not probe the inverted mux nodes, and a
+       glitch narrower than a cell delay is swallowed by the simulator's
+       inertial delays.
+     - low
+     - Every mux chain node is probed, the clock network's SDF paths get
+       zero pulse limits, and a planted 7.7 ps glitch at core_clk is caught.
+     - ``make switch-sdf``, ``make switch-sdf-inject`` (combine_glitch).
