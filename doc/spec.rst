@@ -1022,14 +1022,21 @@ Sizes and margins
        471.5 ps.
      - 4.6 ps at HI
    * - Duty-cycle budget
-     - Measured on a placed layout with estimated wires, at SS in hi, the
-       NOR2 and inverter combine of the rate mux shortens the high phase by
-       about 1 ps, and the inverter and NAND2 combine of the test mux by
-       about 4 ps. The two combines take about 5 ps of the 4.6 ps, so the
-       clock gates and buffers of the tree must lengthen the high phase by
-       about 0.4 ps, or the HI high phase falls short of 350 ps. The phases
-       of the routed layout are given in *Requena-FXS layout measurements*.
-     - about -0.4 ps left for the tree
+     - The high phase may end anywhere from 350 to 359.2 ps at every node
+       of core_clk's polarity, and the stack from the port to each sink
+       must stay inside that window at every corner. On the release layout
+       (run 21, stage table at SS / TT / FF in hi) the mux chain takes
+       -5.0 / -3.0 / -2.7 ps, putting core_clk at 349.5 / 351.5 / 351.8 ps.
+       The trunk's first inverter pair takes -1.6 to -0.8 ps, the second
+       -0.1 to +2.8 ps and the third, with the balancing pairs, -0.4 to +3.4
+       ps, and the trees below the taps lengthen the high phase by -0.3 to
+       +7.4 ps. The sizes of the mux cells, the trunk inverters and the tree
+       cells on the extreme paths are searched together on the routed layout
+       (``make clock-sizes``) with every sink held 0.3 ps inside the window,
+       which leaves the trunk's first pair as the shortest node at SS. The
+       run record *Clock distribution rounds of release 1.2* gives each
+       part's figures.
+     - 9.2 ps window, sinks 0.3 ps inside
    * - Port delays
      - Input 40% and output 45% of the period, counted from the mean clock
        arrival at the port registers. At HI an output register then has
