@@ -50,6 +50,14 @@ run 20m     20g, trunk INVx4 first         GDS           +2.03 (flow)  not taken
 run 20i     20m, slew aim 60 ps            GDS           +9.58 (flow)  not taken not taken +8.68     not taken  -   not taken
 run 20k     20j, slew aim, resized         GDS           -16.33 (flow) not taken not taken +9.78     not taken  -   not taken
 run 20      d332f97, balanced taps         GDS, sign-off +9.8          0         +150.6    +9.8 FF   none       0   19,516
+run 21a     run 20, first level half way   placement     not taken     not taken not taken not taken n/a        n/a not taken
+run 21b     run 20, triple-width trunk     GDS           +9.2 (flow)   0         not taken not taken none       -   not taken
+run 21c     21b, centre pair at the root   GDS           +5.1 (flow)   0         not taken not taken none       -   not taken
+run 21d     test mux at the core's centre  GDS           +17.9 (flow)  0         not taken not taken none       -   not taken
+run 21e     21d, sizes without charge      GDS           +25.9 (flow)  0         not taken not taken none       -   not taken
+run 21f     21d's sizes as a table         GDS           +11.6 (flow)  0         not taken not taken none       -   not taken
+run 21g     sizes searched on 21f          GDS           +28.1 (flow)  0         not taken not taken none       -   not taken
+run 21h     21148f2, sizes from 21g        GDS           +10.1 (flow)  0         not taken not taken none       -   not taken
 =========== ============================== ============= ============= ========= ========= ========= ========== === =============
 
 Hold at placement is with ideal clocks. The place-2 and place-3 rows differ
@@ -149,3 +157,4 @@ Records of the runs that decided something:
 - *Clock trunk rounds*
 - *Sign-off of run 20*
 - *Size and scan chains of run 20*
+- *Clock distribution rounds of release 1.2*
