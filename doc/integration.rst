@@ -485,12 +485,13 @@ duty-cycle error at the port comes straight out of it, so an error in PLL A or
 in the route to the port must be reported back, and the phase check is then
 repeated with the real figure. ``clk_lo`` has a margin of over 120 ps.
 
-On run 20 both phases of ``core_clk`` are 350 ps or more at every sink at
+On run 21 both phases of ``core_clk`` are 350 ps or more at every sink at
 SS, TT and FF in hi and lo, with a 50% duty cycle at the port. The shortest
-is the low phase in hi at SS, 350.6 ps in ``make clock-report``, so the
-margin left for a duty-cycle error is 0.6 ps. The first stages of the clock
-trunk above the sinks read less than 350 ps of high phase (see Known limits
-and open items).
+is the low phase in hi at TT, 350.31 ps in ``make clock-report`` (350.79 ps
+at SS, 350.34 ps at FF), so the margin left for a duty-cycle error is 0.3
+ps. At SS, core_clk itself and four stages of the clock trunk above the
+sinks read less than 350 ps of high phase, the lowest 347.84 ps (see Known
+limits and open items).
 
 Insertion delay
 ---------------
@@ -499,7 +500,7 @@ The specification limits the insertion delay and skew of the tree in both
 rates (section Clock muxes), so that the PCS and MAC slices can match this
 block's insertion. The port budgets below rely on that match. The table gives
 the rising-edge arrival at the 28,638 clock sinks of ``core_clk`` (28,607
-register and 31 macro clock pins on run 20), counted from the clock port through both
+register and 31 macro clock pins on run 21), counted from the clock port through both
 muxes and the tree. The earliest arrival carries the 5% early derate, and the
 latest and the mean carry the 5% late derate. Skew is the larger spread of the
 late and of the early arrivals.
@@ -516,42 +517,42 @@ late and of the early arrivals.
      - Skew (ps)
    * - hi
      - SS
-     - 320.2
-     - 421.7
-     - 448.4
-     - 46.2
+     - 317.3
+     - 420.9
+     - 442.4
+     - 49.3
    * - hi
-     - TT
-     - 251.0
-     - 330.0
-     - 354.9
-     - 41.8
-   * - hi
-     - FF
-     - 214.3
-     - 281.8
-     - 307.3
-     - 42.1
-   * - lo
-     - SS
-     - 317.7
-     - 419.9
-     - 446.7
-     - 46.2
-   * - lo
      - TT
      - 249.1
-     - 328.7
-     - 353.6
-     - 41.8
+     - 327.2
+     - 348.6
+     - 41.7
+   * - hi
+     - FF
+     - 211.7
+     - 277.0
+     - 298.9
+     - 37.9
+   * - lo
+     - SS
+     - 314.9
+     - 419.7
+     - 441.2
+     - 49.3
+   * - lo
+     - TT
+     - 247.0
+     - 326.0
+     - 347.4
+     - 41.7
    * - lo
      - FF
-     - 212.8
-     - 280.7
-     - 306.3
-     - 42.1
+     - 209.7
+     - 275.6
+     - 297.6
+     - 37.9
 
-The figures are those of ``make clock-report`` on run 20, which reads the
+The figures are those of ``make clock-report`` on run 21, which reads the
 parasitics of the final layout at every corner. The mean is taken from the
 same report's arrival at each sink. The two rates share the tree after the
 rate mux and differ only in its input, so their figures differ by less

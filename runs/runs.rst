@@ -58,6 +58,7 @@ run 21e     21d, sizes without charge      GDS           +25.9 (flow)  0        
 run 21f     21d's sizes as a table         GDS           +11.6 (flow)  0         not taken not taken none       -   not taken
 run 21g     sizes searched on 21f          GDS           +28.1 (flow)  0         not taken not taken none       -   not taken
 run 21h     21148f2, sizes from 21g        GDS           +10.1 (flow)  0         not taken not taken none       -   not taken
+run 21      7cd76f5, sizes from 21h        GDS, sign-off +38.7         0         +181.7    +7.4 FF   none       0   19,620
 =========== ============================== ============= ============= ========= ========= ========= ========== === =============
 
 Hold at placement is with ideal clocks. The place-2 and place-3 rows differ
@@ -158,3 +159,4 @@ Records of the runs that decided something:
 - *Sign-off of run 20*
 - *Size and scan chains of run 20*
 - *Clock distribution rounds of release 1.2*
+- *Sign-off of run 21*
