@@ -1517,12 +1517,13 @@ constraints are read.
 Known limits and open items
 ===========================
 
-Run 20 is the layout of release 1.1. Its whole sign-off run ends in
-SIGNOFF PASS (*Sign-off of run 20*), and the slack group passes in all four
-modes (worst setup +9.8 ps in hi at SS, worst hold
-+9.8 ps at FF). The sign-off command does not judge the project's own clock
-targets, and the two items below are open on run 20. They are the only rows
-of ``signoff/pending``, each under the key given, with its figure.
+Run 21 is the layout of release 1.2. Its whole sign-off run ends in
+SIGNOFF PASS (*Sign-off of run 21*), and the slack group passes in all four
+modes (worst setup +38.7 ps in hi at SS, worst hold +7.4 ps at FF, both at
+SRAM pins and so estimates). The sign-off command does not judge the
+project's own clock targets, and the two items below are open on run 21.
+They are the only rows of ``signoff/pending``, each under the key given,
+with its figure.
 
 .. list-table::
    :header-rows: 1
@@ -1533,39 +1534,38 @@ of ``signoff/pending``, each under the key given, with its figure.
      - Limit
      - Source
    * - ``core_clk_phase``
-     - Both phases met at every sink: low 350.6 ps and high 350.7 ps in hi
-       at SS, 351.3 and 351.7 ps at TT, 351.9 and 351.6 ps at FF. Not met at
-       every stage of the clock trunk above them: the taps read 349.1 to
-       352.4 ps of high phase at SS on the routed trunk.
+     - Both phases met at every sink at every corner in hi and lo: least
+       low phase 350.79 ps at SS, 350.31 ps at TT and 350.34 ps at FF in hi.
+       Not met at SS at five nodes of core_clk's polarity above them:
+       core_clk 349.47 ps of high phase, the trunk's first pair 347.84 and
+       348.01 ps, one third-level node 349.67 ps and one tap 349.98 ps.
      - 350 ps
-     - ``make clock-report`` and ``make trunk-table``, run 20 (*Clock trunk
-       rounds*).
+     - ``make clock-report`` and ``make stage-table``, run 21 (*Clock
+       distribution rounds of release 1.2*).
    * - ``switch_sdf``
-     - Every sink probe meets both phases in hi at SS and FF (lowest
-       351.7 ps, at the farthest gated sink at SS), and ``core_clk`` reads
-       350.3 ps high. The root probe, at the trunk's first stage of the
-       clock's polarity, reads 347.0 ps high at SS and 348.9 ps at FF. Every
-       switch completes within 5.38 cycles of the slower clock.
+     - The switching simulation with routed delays probes the same trunk
+       stages and fails on them at SS; every sink probe meets both phases.
      - 350 ps
-     - ``make switch-sdf``, run 20 (*Clock switching with layout delays*).
+     - ``make switch-sdf``, run 21 (*Clock switching with layout delays*).
 
-Both items are the same miss inside the trunk. The first two inverters of
-the trunk drive different loads, so their distortions of the high phase do
-not cancel, and the levels below restore it by the time the clock reaches
-the registers. No register sees a phase under 350 ps with a 50% duty cycle
-at ``clk_hi``, but only 0.6 ps is left for a duty-cycle error of PLL A.
-Skew and insertion meet their limits at every corner in both rates on run
-20, so the PCS and MAC slices can be balanced to the insertion table above.
+Both items are the same miss above the registers. From the trunk's first
+pair to the sink with the longest high phase the phase stack spans about 11
+ps at SS, against a window of 9.2 ps, and the clock cell sizes are chosen
+so that every register keeps at least 0.3 ps inside it. No register sees a
+phase under 350 ps with a 50% duty cycle at ``clk_hi``, but only 0.3 ps is
+left for a duty-cycle error of PLL A. Skew and insertion meet their limits
+at every corner in both rates on run 21, so the PCS and MAC slices can be
+balanced to the insertion table above.
 
 The project's own equivalence proof of the final netlist against the RTL
 (``make equiv``) first merges the clock gate copies of the trunk back into
 the gates of their registers, because the equivalence checker finds no
 relation between the registers while the copies stand, and proves the
-merged netlist equal to the final one register by register. On run 20 it
-then proves all 5,554 compare points against the RTL, 70 s in all (*Tools*,
-Equivalence). The sign-off
-command's equivalence of the final against the synthesized netlist and its
-comparison of the final netlist with the RTL both pass on run 20 too. The
+merged netlist equal to the final one register by register. On run 21 it
+then proves the merged netlist equal to the RTL, 65 s in all (*Tools*,
+Equivalence). The sign-off command's equivalence of the final against the
+synthesized netlist and its comparison of the final netlist with the RTL
+both pass on run 21 too. The
 latter proves all but 24 of 90,896 compare points and holds those 24 to
 20,000 random cycles.
 
