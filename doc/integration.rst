@@ -38,13 +38,13 @@ chip wiring crosses the block and each pin is reached at the die edge. Every
 signal pin is a rectangle that touches the die boundary. On the south and
 north edges it is 0.024 um wide and 0.192 um deep on M5, and on the west edge
 0.192 um deep and 0.024 um tall on M4. The east edge has no pins. The
-outline and the pin shapes are those of the routed layout of run 20, the
-same as those of run 19.
+outline and the pin shapes are those of the routed layout of run 21, the
+same as those of run 20.
 
 Placement by unit
 -----------------
 
-The picture shows the routed layout of run 20. The standard cells are
+The picture shows the routed layout of run 21. The standard cells are
 coloured by the unit that holds them, and the clock trunk and trees above
 the leaf buffers, with the clock muxes of ``u_clock``, are drawn in yellow. The 27
 macros are the hatched boxes, the payload pairs along the middle and the meta,
@@ -52,16 +52,16 @@ calendar and context memories in the center column. ``make picture-units``
 draws it from the final DEF.
 
 .. image:: images/place_units.png
-   :alt: Routed layout of run 20 with the cells coloured by unit: u_input
+   :alt: Routed layout of run 21 with the cells coloured by unit: u_input
          along the south edge, u_deskew mostly east of the center column,
          u_scheduler, u_demux and u_config mostly west of it, and the clock
-         tree spreading from the south center
+         tree spreading from the center of the core
 
 Synthesis keeps the unit only in the names of registers, kept cells and
 macros. Each other cell takes the unit of most of its neighbours in the
 netlist, so a cell on the boundary between two units can be drawn in either
-colour. Of about 100,000 such cells, 98 have no neighbour with a unit and are
-left uncoloured.
+colour. Of about 96,000 such cells on run 21, 202 have no neighbour with a
+unit and are left uncoloured.
 
 Pins
 ====
@@ -105,10 +105,10 @@ bits of one port in one row. Positions are pin centers, measured from the
 lower left corner of the die. The tables were written by
 ``scripts/pin_table.py`` from the routed layout of run 19, and are the same as
 those of run 15, the first layout on the outline re-derived from the frozen
-netlist. The pin file of the views of run 20 is identical to that of run
-19. Pins are fixed by the floorplan and do not move in later stages, and
-``make views`` writes the position of every pin of the final layout to
-``fxs_top_pins.csv``.
+netlist. The pin files of the views of run 20 and run 21 are identical to
+that of run 19. Pins are fixed by the floorplan and do not move in later
+stages, and ``make views`` writes the position of every pin of the final
+layout to ``fxs_top_pins.csv``.
 
 On the south edge each ``in_data`` row is one lane pair, blocks 2m and 2m+1,
 below its two macros. The control, clock and reset pins stand between pairs 4
@@ -784,8 +784,8 @@ both inputs of a mux.
 The chains are stitched by location after placement, so their lengths and
 polarity belong to one layout and must be read from its netlist. Each link
 joins the inverted output of one flop to the scan input of the next, so a
-chain of odd length inverts. On run 20 ``make targets`` traced these chains
-in the final DEF (*Size and scan chains of run 20*):
+chain of odd length inverts. On run 21 ``make targets`` traced these chains
+in the final DEF, the same as on run 20 (*Size and scan chains of run 20*):
 
 .. list-table::
    :header-rows: 1
@@ -804,7 +804,8 @@ in the final DEF (*Size and scan chains of run 20*):
 Together they hold all 28,603 scan flops of the netlist. The scan shift
 simulation of the final netlist (``make scan-final``) found the same chains
 on run 20 (30 chains, longest 954 flops, no fault), and its capture test
-compared 27,419 bits with no fault.
+compared 27,419 bits with no fault. It has not been run on the netlist of
+run 21.
 
 Run a scan test in this order:
 
@@ -832,10 +833,11 @@ the core, the shift paths along the chains and ``scan_en`` into every scan
 flop and clock gate. ``scan_en`` must therefore change only between 20 ps and
 2.0 ns after a rising edge of ``scan_clk``, counted from the mean arrival of
 that edge at the registers, as the other scan inputs do (see Port budgets).
-On the layout of run 20 the capture mode meets setup and hold at SS, TT and
-FF in the sign-off command's slack group. The worst setup slack is 495.2 ps
-at SS, from ``scan_en`` into a clock gate (``clkgate_copy_22``), and the
-worst hold slack is 9.8 ps at FF, on a capture path inside ``u_context``.
+On the layout of run 21 the capture mode meets setup and hold at SS, TT and
+FF in the sign-off command's slack group (*Sign-off of run 21*). The worst
+setup slack is 359.5 ps at SS, from ``scan_en`` into a flop of the deskew
+queues (``u_deskew.gen_queue[12]``), and the worst hold slack is 7.4 ps at
+FF, into the write data of a deskew memory (``u_deskew.u_bank0_pair5``).
 
 Power and IR drop
 =================
@@ -843,7 +845,7 @@ Power and IR drop
 The supply pins of the block are the M9 straps of its grid, each 1.6 um wide
 and running from y = 2.151 um to y = 128.259 um. The abstract blocks M9 over
 the whole die, so your grid reaches the straps from the layer above through
-V9. The positions are those of run 20, unchanged since run 17.
+V9. The positions are those of run 21, unchanged since run 17.
 
 .. list-table::
    :header-rows: 1
@@ -932,7 +934,7 @@ as follows:
 
 That gives 42 sites and 210 source points on each rail.
 
-.. list-table:: Feed sites of run 20, 14 per row on each rail
+.. list-table:: Feed sites of run 21, 14 per row on each rail
    :header-rows: 1
    :widths: 10 45 45
 
@@ -948,11 +950,11 @@ That gives 42 sites and 210 source points on each rail.
        394.96, 438.16, 481.36, 524.56, 556.96
      - 25.205, 65.205, 105.205
 
-On run 20 the sign-off command's ir check, fed at exactly these points,
-gives a worst drop of 2.62% (18.4 mV) on VDD at ``u_context.u_ctx_ram3`` and
+On run 21 the sign-off command's ir check, fed at exactly these points,
+gives a worst drop of 2.63% (18.4 mV) on VDD at ``u_context.u_ctx_ram3`` and
 2.59% (18.1 mV) on VSS at ``u_context.u_ctx_ram1``, in the whole sign-off
-run of *Sign-off of run 20* (its ``ir/VDD.log`` and ``ir/VSS.log``). Run 19
-gave 2.61% and 2.58%.
+run of *Sign-off of run 21* (its ``ir/VDD.log`` and ``ir/VSS.log``). Run 20
+gave 2.62% and 2.59%.
 The figures rest on the locked macro powers and the typical-only memory
 views, so they are estimates. The run record *Static IR drop of the power
 grid* gives the maps of the same grid on earlier layouts.
@@ -988,8 +990,8 @@ the typical-only memory models, so each is an estimate.
    * - hi
      - Workload run, sixteen instances at full rate, with every memory
        accessed every cycle at the locked macro powers
-     - 338.9 mW, of which 235.7 mW in the memories
-     - Sign-off power check, run 20
+     - 340.3 mW, of which 235.7 mW in the memories
+     - Sign-off power check, run 21
    * - hi
      - Linecard load, twelve instances at line rate
      - 321.6 mW with the locked macro powers
@@ -1003,8 +1005,9 @@ the typical-only memory models, so each is an estimate.
      - not measured
      -
 
-On the linecard load lo saves 69.3 mW (22%) against hi, most of it in the
-memories.
+On the linecard load of run 20 lo saves 69.3 mW (22%) against hi, most of
+it in the memories. The linecard runs of ``make power`` have not been
+repeated on run 21.
 
 What the chip provides
 ======================
@@ -1044,7 +1047,7 @@ Hand-off views
 The check fails when a view is missing or empty, names a cell other than
 ``fxs_top``, or has ports or directions other than those of the netlist, and
 when a faster corner's model has no less insertion than the SS one. The views
-of run 20 were written from its final layout, and their check passed on all
+of run 21 were written from its final layout, and their check passed on all
 28 items.
 
 .. list-table::
@@ -1084,7 +1087,7 @@ gives the same file, and the check compares them byte for byte. The GDS,
 netlists and SPEF files are not committed. ``make views`` rebuilds them from
 the final layout.
 
-.. list-table:: Views of run 20
+.. list-table:: Views of run 21
    :header-rows: 1
    :widths: 40 20 40
 
@@ -1098,19 +1101,19 @@ the final layout.
      - 1.6 to 1.7 MB each
      - yes
    * - ``fxs_top_MODE_CORNER.lib`` (12 files)
-     - 7.5 to 7.7 MB each
+     - 7.5 to 7.8 MB each
      - no, compressed instead
    * - ``sdc/fxs_MODE.sdc`` (4 files)
      - 5 kB each
      - yes
    * - ``fxs_top.gds``
-     - 174 MB
+     - 172 MB
      - no
    * - ``fxs_top.v``, ``fxs_top_pg.v``
      - 23 MB, 30 MB
      - no
    * - ``fxs_top_CORNER.spef`` (3 files)
-     - 185 MB each
+     - 187 MB each
      - no
 
 Each timing model is written in a session of its own, with one corner
@@ -1142,14 +1145,20 @@ times the sinks in the same session, at every point of the tables' slew index,
 and writes those figures over the writer's. The session fails when a register
 outside the clock unit lies off the tree.
 
-The next table gives the rising-edge arcs of run 20's models at the slew
+The next table gives the rising-edge arcs of run 21's models at the slew
 point nearest the slew of the clock port with the constraints' input driver.
-That slew is 15.7 to 17.1 ps at SS and 7.7 to 8.2 ps at FF (``make
-check-liberty``), so the points are 20 ps and 10 ps. The insertion table (see Insertion delay) keeps its derated
-figures and the driver's own slew, so its earliest arrival lies about 5%
-below the minimum arc and its latest about 5% above the maximum arc.
+On run 21 the stage table of ``make stage-table`` reads that slew as 17.1 ps
+at ``clk_lo`` and 19.9 ps at ``clk_hi`` at SS, and 8.2 and 10.2 ps at FF.
+The larger port buffer of ``clk_hi`` (BUFx12f in place of BUFx6f) raised its
+slew from 16.9 ps at SS on run 20. ``scan_clk`` was last measured by ``make
+check-liberty`` on run 20, at 15.7 to 16.7 ps at SS and 7.7 to 7.9 ps at FF,
+and its port buffer and wire load are nearly unchanged on run 21. The points
+are therefore 20 ps and 10 ps. The insertion table (see Insertion delay)
+keeps its derated figures and the driver's own slew, so its earliest arrival
+lies about 5% below the minimum arc and its latest about 5% above the
+maximum arc.
 
-.. list-table:: Clock tree arcs of run 20, rising edge
+.. list-table:: Clock tree arcs of run 21, rising edge
    :header-rows: 1
    :widths: 10 10 10 17 17 18 18
 
@@ -1163,75 +1172,75 @@ below the minimum arc and its latest about 5% above the maximum arc.
    * - hi
      - SS
      - 20
-     - 335.5
-     - 424.8
-     - 320.2
-     - 448.4
+     - 330.1
+     - 416.1
+     - 317.3
+     - 442.4
    * - hi
      - FF
      - 10
-     - 224.7
-     - 291.5
-     - 214.3
-     - 307.3
+     - 220.6
+     - 282.0
+     - 211.7
+     - 298.9
    * - lo
      - SS
      - 20
-     - 332.7
-     - 423.0
-     - 317.7
-     - 446.7
+     - 329.8
+     - 417.8
+     - 314.9
+     - 441.2
    * - lo
      - FF
      - 10
-     - 223.0
-     - 290.5
-     - 212.8
-     - 306.3
+     - 219.7
+     - 282.1
+     - 209.7
+     - 297.6
    * - shift
      - SS
      - 20
-     - 297.0
-     - 380.9
+     - 291.2
+     - 372.3
      - not measured
      - not measured
    * - shift
      - FF
      - 10
-     - 201.3
-     - 265.2
+     - 196.1
+     - 254.8
      - not measured
      - not measured
    * - capture
      - SS
      - 20
-     - 297.0
-     - 380.9
+     - 291.2
+     - 372.3
      - not measured
      - not measured
    * - capture
      - FF
      - 10
-     - 201.3
-     - 265.2
+     - 196.1
+     - 254.8
      - not measured
      - not measured
 
-The gap between the two arcs, 89 ps in hi at SS, is not the skew of the
+The gap between the two arcs, 86 ps in hi at SS, is not the skew of the
 tree. The minimum arc comes from the early analysis and the maximum from the
 late one, and the router's timer places one sink far apart in the two: the
-earliest sink in hi at SS arrives at 320.2 ps early and 402.8 ps late in the
+earliest sink in hi at SS arrives at 317.3 ps early and 393.5 ps late in the
 clock report, with its derates. Skew within one analysis is given in the
 insertion table.
 
 The clock unit's own flops take their clock straight from the ports, or from
 the rate mux for the near side of the test mux, and lie off the tree. Their
 rising arrivals at a 20 ps port slew are given below, from the logs of
-``make views`` on run 20. They are the synchronizers and running flags of
+``make views`` on run 21. They are the synchronizers and running flags of
 the muxes and the reset synchronizers of each port clock. No port is timed
 against them, so your clock balancing can leave them out.
 
-.. list-table:: Clock arrival at the clock unit's flops off the tree, run 20
+.. list-table:: Clock arrival at the clock unit's flops off the tree, run 21
    :header-rows: 1
    :widths: 34 18 16 16 16
 
@@ -1242,44 +1251,44 @@ against them, so your clock balancing can leave them out.
      - FF (ps)
    * - ``u_clock.u_rate_mux``, ``clk_hi`` side
      - ``clk_hi``
-     - 20.5 to 22.9
-     - 16.1 to 17.8
-     - 13.4 to 14.8
+     - 18.4 to 19.9
+     - 14.8 to 15.9
+     - 12.7 to 13.6
    * - ``u_clock.u_rate_mux``, ``clk_lo`` side
      - ``clk_lo``
-     - 20.4 to 23.1
-     - 16.1 to 18.2
-     - 13.4 to 15.2
+     - 20.3 to 23.0
+     - 16.0 to 18.1
+     - 13.3 to 15.1
    * - ``u_clock.u_rst_hi.u_sync``
      - ``clk_hi``
-     - 20.4 to 22.7
-     - 16.0 to 17.6
-     - 13.3 to 14.6
+     - 18.3 to 19.6
+     - 14.7 to 15.7
+     - 12.6 to 13.4
    * - ``u_clock.u_rst_lo.u_sync``
      - ``clk_lo``
-     - 20.6 to 23.0
-     - 16.3 to 18.0
-     - 13.6 to 15.0
+     - 20.1 to 22.9
+     - 15.8 to 18.0
+     - 13.1 to 15.0
    * - ``u_clock.u_rst_scan.u_sync``
      - ``scan_clk``
-     - 19.7 to 21.9
-     - 15.4 to 16.9
-     - 12.7 to 13.8
+     - 23.9 to 26.4
+     - 17.9 to 19.7
+     - 14.2 to 15.9
    * - ``u_clock.u_test_mux``, rate side
      - ``clk_hi`` in hi, shift and capture
-     - 54.8 to 63.6
-     - 41.9 to 48.2
-     - 34.4 to 39.4
+     - 58.9 to 66.5
+     - 44.0 to 49.6
+     - 35.6 to 40.1
    * - ``u_clock.u_test_mux``, rate side
      - ``clk_lo`` in lo
-     - 52.2 to 61.8
-     - 39.9 to 46.9
-     - 32.8 to 38.4
+     - 58.6 to 68.2
+     - 43.4 to 50.3
+     - 34.7 to 40.2
    * - ``u_clock.u_test_mux``, ``scan_clk`` side
      - ``scan_clk``
-     - 19.9 to 22.3
-     - 15.6 to 17.4
-     - 12.9 to 14.4
+     - 23.4 to 25.4
+     - 17.4 to 18.7
+     - 13.7 to 14.8
 
 The two reset synchronizers on core_clk (``u_clock.u_rst_core`` and
 ``u_clock.u_rst_output``) lie behind the test mux and count as core_clk
@@ -1294,8 +1303,11 @@ must keep them steady in use as Rate switching describes. ``scan_en`` is
 held by case analysis too in hi and lo (at 0) and in shift (at 1), so those
 models give it no arc either. The capture mode leaves it free as an input on
 ``scan_clk``, so the capture models give it setup and hold arcs against
-``scan_clk``. On run 20 its setup constraint at SS is 1.96 ns (rising) and
-2.03 ns (falling), set by a clock gate of the trunk's gate copies.
+``scan_clk``. On run 21 its setup constraint at SS is 2.10 ns (rising) and
+2.16 ns (falling), 0.13 to 0.14 ns more than on run 20, where a clock gate
+of the trunk's gate copies set it. The worst capture path of the sign-off
+run now runs from ``scan_en`` into a flop of the deskew queues (see Scan
+test).
 
 Model check
 -----------
@@ -1320,6 +1332,9 @@ without ``scan_en`` arcs. ``tests/test_check_liberty.py`` shows it failing on
 sixteen damaged inputs, among them a model whose minimum tree arc is a
 synchronizer's arrival.
 
+``make check-liberty`` has not yet been run on the models of run 21, so the
+table below gives the figures of run 20's models.
+
 .. list-table:: Timing models against the block's timing, run 20
    :header-rows: 1
    :widths: 30 20 50
@@ -1342,9 +1357,9 @@ synchronizer's arrival.
      - 0.59 ps (late clock-to-output of ``out_data[158]`` at SS and
        ``out_data[755]`` at FF)
 
-The tree arcs agreed within 0.01 ps in every model, and the capture models'
-four ``scan_en`` arcs within 0.05 ps. ``make check-liberty`` passed on all
-eight models.
+On run 20 the tree arcs agreed within 0.01 ps in every model, and the
+capture models' four ``scan_en`` arcs within 0.05 ps. ``make check-liberty``
+passed on all eight models of run 20.
 
 The platform's extraction rules hold a single model, so the three SPEF files
 carry the same resistance and capacitance, and the corners differ only in
@@ -1370,20 +1385,20 @@ the same procedure that places the port delays in the project's own
 constraints. The minimum delays count from the early arrival at that pin and
 the maximum delays from the late one, as in those constraints. The files
 also set the clocks as propagated, because the reference has no meaning on
-an ideal clock. On run 20 the reference in hi and lo is
-``u_demux.response_row11[125]$_DFF_P_/CLK``, in shift
-``u_deskew.gen_queue[3].u_queue.view_entry[17][1]$_DFFE_PP_/CLK`` and in
-capture ``u_demux.response_row11[93]$_DFF_P_/CLK``.
+an ideal clock. On run 21 the reference in hi and lo is
+``u_input.g_lane[10].r1_block[48]$_DFF_P_/CLK``, in shift
+``u_deskew.gen_queue[8].u_queue.entry[23][0]$_DFFE_PP_/CLK`` and in
+capture ``u_input.g_lane[10].r1_block[39]$_DFF_P_/CLK``.
 
 The table gives the arrival of the mode's clock at the reference pin on run
-20, from the sessions of ``make views`` (``logs/reference_MODE.log``), with
+21, from the sessions of ``make views`` (``logs/reference_MODE.log``), with
 the same derates as the insertion table. The mean is that of the insertion
 table (see Insertion delay), which carries the late derate. The late arrival
-at the reference lies within 1.3 ps of the mean, and the midpoint of its
-early and late arrivals within 0.16 ps of the mean midpoint of all
+at the reference lies within 0.4 ps of the mean, and the midpoint of its
+early and late arrivals within 0.44 ps of the mean midpoint of all
 registers. Shift and capture have no row in the insertion table.
 
-.. list-table:: Reference pin of the port delays, run 20
+.. list-table:: Reference pin of the port delays, run 21
    :header-rows: 1
    :widths: 10 12 18 18 24 18
 
@@ -1395,82 +1410,82 @@ registers. Shift and capture have no row in the insertion table.
      - Late minus mean (ps)
    * - hi
      - SS
-     - 336.8
-     - 420.4
-     - 421.7
-     - -1.3
+     - 337.2
+     - 420.6
+     - 420.9
+     - -0.3
    * - hi
      - TT
-     - 265.5
-     - 329.2
-     - 330.0
-     - -0.8
+     - 263.7
+     - 326.8
+     - 327.2
+     - -0.3
    * - hi
      - FF
-     - 227.6
-     - 281.1
-     - 281.8
-     - -0.7
+     - 224.3
+     - 276.8
+     - 277.0
+     - -0.2
    * - lo
      - SS
-     - 335.4
-     - 419.0
-     - 419.9
-     - -1.0
+     - 336.1
+     - 419.8
+     - 419.7
+     - +0.1
    * - lo
      - TT
-     - 264.5
-     - 328.1
-     - 328.7
-     - -0.6
+     - 262.6
+     - 325.9
+     - 326.0
+     - -0.1
    * - lo
      - FF
-     - 226.7
-     - 280.3
-     - 280.7
-     - -0.5
+     - 223.1
+     - 275.7
+     - 275.6
+     - 0.0
    * - shift
      - SS
-     - 298.8
-     - 373.2
+     - 298.6
+     - 371.1
      - not measured
      -
    * - shift
      - TT
-     - 236.9
-     - 293.9
+     - 233.7
+     - 288.8
      - not measured
      -
    * - shift
      - FF
-     - 204.5
-     - 252.8
+     - 199.1
+     - 244.8
      - not measured
      -
    * - capture
      - SS
-     - 302.4
-     - 374.8
+     - 299.7
+     - 371.8
      - not measured
      -
    * - capture
      - TT
-     - 239.7
-     - 295.3
+     - 235.3
+     - 290.4
      - not measured
      -
    * - capture
      - FF
-     - 206.4
-     - 253.7
+     - 200.8
+     - 246.8
      - not measured
      -
 
 The sign-off command times the project's own constraints one corner at a
 time, and so takes at each corner the register nearest that corner's mean.
-Those registers differ from the one above by up to 1.9 ps in early arrival
+Those registers differ from the one above by up to 2.4 ps in early arrival
 and 3.1 ps in late arrival in hi and lo, measured in the clock report of run
-20. Your timer's own extraction will move the arrivals by a similar amount.
+21. Your timer's own extraction will move the arrivals by a similar amount.
 
 ``make check-sdc`` reads each hand-off file as you would. A fresh session of
 OpenSTA's ``sta`` loads only the netlist of the views, the SS Liberty of the
@@ -1485,7 +1500,7 @@ ports with delays. ``make views`` runs it. ``tests/test_check_sdc.py``
 sources a missing file, and shows the writer refusing seven mode files that
 it can't resolve, among them one with a procedure and one with a condition.
 
-.. list-table:: Hand-off constraints read alone, run 20
+.. list-table:: Hand-off constraints read alone, run 21
    :header-rows: 1
    :widths: 14 30 28 28
 
