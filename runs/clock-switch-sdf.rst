@@ -668,19 +668,19 @@ run, with the 23 probes in the same columns at both corners.
 Shortest phases in steady hi, in ps, high/low in the sense of ``core_clk``.
 In lo every node keeps more than 464 ps and in shift more than 2,497 ps.
 
-====================== ============================================ ============= =============
-Node                   Pin                                          SS            FF
-====================== ============================================ ============= =============
-clk_hi_port_buffer     ``clk_hi_port_buffer/Y``                     355.58/353.62 354.69/354.51
-rate_mux_gate_a        ``u_clock.u_rate_mux.u_gate_a.u_cell/GCLK``  356.31/352.89 355.00/354.20
-rate_mux_nor_inverted  ``u_clock.u_rate_mux.u_combine.g_nor.u_nor`` 356.33/352.87 354.32/354.88
-rate_mux_inv           ``u_clock.u_rate_mux.u_combine.g_nor.u_inv`` 354.09/355.11 353.87/355.33
-test_mux_gate_a        ``u_clock.u_test_mux.u_gate_a.u_cell/GCLK``  354.75/354.45 354.05/355.15
-test_mux_inv_a_inverted ``u_clock.u_test_mux.u_combine.g_nand.``    355.51/353.69 354.38/354.82
-                       ``u_inv_a``
-core_clk               ``u_clock.u_test_mux.u_combine.g_nand.``     350.32/358.88 352.19/357.01
-                       ``u_nand``
-====================== ============================================ ============= =============
+======================== ============================================ ============= =============
+Node                     Pin                                          SS            FF
+======================== ============================================ ============= =============
+clk_hi_port_buffer       ``clk_hi_port_buffer/Y``                     355.58/353.62 354.69/354.51
+rate_mux_gate_a          ``u_clock.u_rate_mux.u_gate_a.u_cell/GCLK``  356.31/352.89 355.00/354.20
+rate_mux_nor_inverted    ``u_clock.u_rate_mux.u_combine.g_nor.u_nor`` 356.33/352.87 354.32/354.88
+rate_mux_inv             ``u_clock.u_rate_mux.u_combine.g_nor.u_inv`` 354.09/355.11 353.87/355.33
+test_mux_gate_a          ``u_clock.u_test_mux.u_gate_a.u_cell/GCLK``  354.75/354.45 354.05/355.15
+test_mux_inv_a_inverted  ``u_clock.u_test_mux.u_combine.g_nand.``     355.51/353.69 354.38/354.82
+                         ``u_inv_a``
+core_clk                 ``u_clock.u_test_mux.u_combine.g_nand.``     350.32/358.88 352.19/357.01
+                         ``u_nand``
+======================== ============================================ ============= =============
 
 The side probes are measured over the whole run, so their figures for the
 rate mux gates and the port buffers include the phases of their own clock
@@ -792,3 +792,43 @@ Not covered by this run:
   measured by the stage table alone.
 - The SS and FF extractions are one RC corner, timing checks were off and no
   traffic ran, as before.
+
+Run 21
+------
+
+``make switch-sdf`` ran on run 21 inside ``make signoff`` from a clean
+checkout of the release 1.2 commit, with the SPEF of that checkout's own
+sign-off run and the probe set of its stage tables and clock reports (23
+probes and 9 side probes at both corners). Both SDFs matched every cell.
+``runs/clock-switch-sdf.csv`` now holds run 21's figures. In hi outside the
+switches, high/low in ps:
+
+=========================== ================= =================
+Probe                       SS                FF
+=========================== ================= =================
+core_clk                    **349.83**/359.37 352.60/356.60
+rate mux NOR2 (read inv.)   356.21/352.99     354.16/355.04
+rate mux inverter           352.12/357.08     353.38/355.82
+clktrunk_1_0                **348.60**/360.60 352.34/356.86
+clktrunk_1_1                **348.42**/360.78 352.29/356.91
+clktrunk_3_1                350.72/358.48     353.15/356.05
+clktrunk_3_3                350.77/358.43     353.98/355.22
+lowest tap of SS            350.25/358.95     353.82/355.38
+highest tap of SS           353.88/355.32     355.42/353.78
+least low phase, gated      358.13/351.07     356.08/353.12
+least low phase, free       357.74/351.46     355.89/353.31
+least low phase, TT pick    357.94/351.26     358.99/350.21
+=========================== ================= =================
+
+SS fails at three probes, each at every clk_hi cycle (3,458 failures each):
+core_clk and the two inverters of the trunk's first pair, as the stage table
+predicts (349.47, 348.01 and 347.84 ps there). FF passes at every probe, the
+lowest the low phase of 350.21 ps at the sink picked by the TT clock report.
+Every sink probe meets at both corners, and the slowest switch took 5.40
+cycles of the slower clock at SS and 5.34 at FF.
+
+``make switch-sdf-inject`` in the same release run caught the first seven
+planted faults at their own checks. The last two, gates_closed and
+combine_glitch, ran while the machine's disk had filled with the power
+simulations' dumps, and their logs are empty, so the target failed. Their
+rerun is recorded below if it finished.
