@@ -830,5 +830,9 @@ cycles of the slower clock at SS and 5.34 at FF.
 ``make switch-sdf-inject`` in the same release run caught the first seven
 planted faults at their own checks. The last two, gates_closed and
 combine_glitch, ran while the machine's disk had filled with the power
-simulations' dumps, and their logs are empty, so the target failed. Their
-rerun is recorded below if it finished.
+simulations' dumps, and their logs are empty, so the target failed. The
+target was run again alone in the same checkout and caught all nine faults,
+each at its own check (exit 0)::
+
+    inject: gates_closed caught at ERROR [24.532 ns] no clock least_high_gated_slow: no edge within a cycle for th...
+    inject: combine_glitch caught at ERROR [13.282 ns] phase core_clk: high phase of 6.22 ps, limit 350 ps
