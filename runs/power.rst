@@ -179,3 +179,32 @@ because the trunk copies clock gates into every grid cell of their registers
 workload run was not repeated on run 20. Its power in hi comes from the whole
 sign-off run, 338.9 mW with the locked macro powers (*Sign-off of run 20*).
 All figures are estimates.
+
+Run 21
+------
+
+The three runs were repeated on run 21, the layout of release 1.2, with the
+same commands (four threads). The workload run in hi and the linecard run in
+lo ran one after the other, and the linecard run in hi was repeated alone
+after the machine's disk had filled with the dumps of the first attempt.
+Every one of the 486,223 pins got an activity in each run. The figures, in
+mW at TT, are estimates as above:
+
+============== ====== ======== ======== ======== ======== ========
+Run            Layout Total    Clock    Memories Logic    Leakage
+============== ====== ======== ======== ======== ======== ========
+workload, hi   21     227.4    38.4     121.7    67.3     3.80
+linecard, hi   21     208.7    33.1     121.6    54.1     3.81
+linecard, lo   21     167.6    27.8     92.5     47.3     3.80
+============== ====== ======== ======== ======== ======== ========
+
+The clock network draws 1.1 mW more than on run 20 in hi and 0.8 mW more in
+lo on the linecard load, and 7.5 and 6.3 mW more than on run 19, so the goal
+of release 1.2 to bring it back to run 19's 25.6 and 21.5 mW is missed. The
+161 clock gate copies and the double-spaced trunk of run 20 are kept: no
+copy was removed, since the phases came first and no measurement showed a
+copy that the phases do not need. On the
+linecard load lo saves 41.1 mW of hi's 208.7 mW, 20%. The workload figure
+agrees with the power check of the whole sign-off run of run 21, 340.3 mW,
+which is 226.3 mW without the locked macro powers, to 0.5%.
+
