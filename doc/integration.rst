@@ -803,9 +803,8 @@ in the final DEF, the same as on run 20 (*Size and scan chains of run 20*):
 
 Together they hold all 28,603 scan flops of the netlist. The scan shift
 simulation of the final netlist (``make scan-final``) found the same chains
-on run 20 (30 chains, longest 954 flops, no fault), and its capture test
-compared 27,419 bits with no fault. It has not been run on the netlist of
-run 21.
+on run 21 (30 chains, longest 954 flops, no fault), and its capture test
+compared 27,419 bits with no fault, in the release run of release 1.2.
 
 Run a scan test in this order:
 
@@ -994,20 +993,19 @@ the typical-only memory models, so each is an estimate.
      - Sign-off power check, run 21
    * - hi
      - Linecard load, twelve instances at line rate
-     - 321.6 mW with the locked macro powers
-     - ``make power``, run 20
+     - 322.7 mW with the locked macro powers
+     - ``make power``, run 21
    * - lo
      - Linecard load, twelve instances at line rate
-     - 252.3 mW with the locked macro powers scaled to clk_lo
-     - ``make power``, run 20
+     - 253.3 mW with the locked macro powers scaled to clk_lo
+     - ``make power``, run 21
    * - shift
      - Shift at 200 MHz
      - not measured
      -
 
-On the linecard load of run 20 lo saves 69.3 mW (22%) against hi, most of
-it in the memories. The linecard runs of ``make power`` have not been
-repeated on run 21.
+On the linecard load of run 21 lo saves 69.4 mW (21.5%) against hi, most of
+it in the memories (*Power in hi and lo*).
 
 What the chip provides
 ======================
@@ -1332,10 +1330,10 @@ without ``scan_en`` arcs. ``tests/test_check_liberty.py`` shows it failing on
 sixteen damaged inputs, among them a model whose minimum tree arc is a
 synchronizer's arrival.
 
-``make check-liberty`` has not yet been run on the models of run 21, so the
-table below gives the figures of run 20's models.
+``make check-liberty`` ran on the models of run 21 in the release run of
+release 1.2, built in that checkout from the same layout.
 
-.. list-table:: Timing models against the block's timing, run 20
+.. list-table:: Timing models against the block's timing, run 21
    :header-rows: 1
    :widths: 30 20 50
 
@@ -1344,22 +1342,20 @@ table below gives the figures of run 20's models.
      - Largest difference
    * - hi and lo at SS
      - 52 each
-     - 0.67 ps (late clock-to-output of ``out_data[755]``, falling)
+     - 0.76 ps (late clock-to-output of ``out_data[158]``, rising, hi)
    * - hi and lo at FF
      - 52 each
-     - 0.63 ps (late clock-to-output of ``out_client[0]``, falling)
+     - 0.63 ps (late clock-to-output of ``out_client[0]``, falling, lo)
    * - shift at SS and FF
      - 52 each
-     - 0.59 ps (late clock-to-output of ``out_data[158]`` at SS and
-       ``out_data[755]`` at FF)
+     - 0.58 ps (late clock-to-output of ``out_data[755]`` at FF)
    * - capture at SS and FF
      - 56 each
-     - 0.59 ps (late clock-to-output of ``out_data[158]`` at SS and
-       ``out_data[755]`` at FF)
+     - 0.58 ps (late clock-to-output of ``out_data[755]`` at FF)
 
-On run 20 the tree arcs agreed within 0.01 ps in every model, and the
-capture models' four ``scan_en`` arcs within 0.05 ps. ``make check-liberty``
-passed on all eight models of run 20.
+On run 21 the tree arcs agreed within 0.01 ps in every model, and the
+capture models' four ``scan_en`` arcs within 0.04 ps. ``make check-liberty``
+passed on all eight models of run 21.
 
 The platform's extraction rules hold a single model, so the three SPEF files
 carry the same resistance and capacitance, and the corners differ only in
