@@ -88,3 +88,27 @@ The sign-off command does not judge the project's own clock targets. On run
 core_clk and four trunk stages read less than 350 ps of high phase, the
 lowest 347.84 ps (*Clock distribution rounds of release 1.2*), so
 ``core_clk_phase`` and ``switch_sdf`` stay in ``signoff/pending``.
+
+Release run
+-----------
+
+``make signoff`` was started from a clean checkout of commit 213b837
+(release 1.2) with an empty ``build`` and THREADS=8. It rebuilt the layout,
+the same as run 21 to the byte (the same final DEF as the layout of record),
+and the views. Its sign-off command was killed by the kernel's out-of-memory
+killer after 23 minutes, because a rehearsal of continuous integration ran
+beside it, so the target gave no verdict of the command. The command was
+then run again alone in the same checkout with the release bars, in 76
+minutes::
+
+    signoff run signoff/fxs.toml --release --out build/signoff/release2
+
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  rebuilt      17 of 17 items passed, 0 s
+    PASS  slack        96 of 96 items passed, 726 s
+    PASS  faults       5 of 5 items passed, 301 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS fxs: 31 passed; not applicable: frozen, antenna, levels
+
+Every other check passed as in the record run. The project's measurements
+of the same ``make signoff`` are in the README (Release 1.2).
