@@ -151,6 +151,47 @@ corner, meets both phases: the least sink phases are 350.79 ps (low, SS),
 (estimate); ``make targets`` passes 11 of 11 rows, with an SLVT share of
 11.0% and a clock tree slew of 112.7 ps at SS (report only).
 
+Stage table of run 21 on the placed database
+--------------------------------------------
+
+The rounds above were judged on the routed layout. To see what a judgement
+on the placed layout would have given, ``make stage-table-placed`` was run
+on the tree step's database of run 21 with estimated wires, as rebuilt by
+``make signoff`` from a clean checkout of the release commit (whose final
+DEF equals run 21's byte for byte). It fails, where the routed table fails
+only at SS:
+
+======================== ================ ================ ================
+Figure, hi               SS               TT               FF
+                         placed / routed  placed / routed  placed / routed
+======================== ================ ================ ================
+Mux chain                -2.26 / -5.03    +0.11 / -2.96    +0.15 / -2.67
+core_clk                 352.24 / 349.47  354.61 / 351.54  354.65 / 351.83
+Trunk levels 0-1         -2.12..-1.87 /   -1.20..-1.09 /   -0.88..-0.84 /
+                         -1.63..-1.46     -0.98..-0.95     -0.81..-0.80
+Taps                     351.19..355.04   353.60..356.34   353.47..355.59
+Tap to sinks             -0.02..+7.60     +0.96..+6.16     +0.96..+5.84
+Lowest judged pin        348.56 low /     347.73 low /     348.43 low /
+                         347.84           350.31 low       350.34 low
+Judged pins under 350 ps 26 / 5           33 / 0           17 / 0
+======================== ================ ================ ================
+
+The estimated wires err both ways, by more than the margin that the rounds
+sought. The test mux clock gate, at the end of the 60 um wire, sees an input
+slew of 83.2 ps placed against 55.6 ps routed at SS, so the gate's shift of
+the high phase is +6.0 ps placed against +3.4 ps routed, and core_clk reads
+2.8 ps longer. On the trunk's long arm the third level sees 58.0 ps placed
+against 80.9 ps routed: the estimate does not follow the trunk's routed
+wires on the upper layers. Below the taps the least low phase of the tree
+pins and sinks reads 348.56, 347.73 and 348.43 ps placed at SS, TT and FF,
+against 350.79, 350.31 and 350.34 ps for the least sink routed, so the
+placed table fails 17 to 33 tree pins and sinks that meet on the routed
+layout. A round judged on the placed table would have moved the sizes the
+wrong way at core_clk and at the sinks; the placed table serves to find
+gross faults of a round (such as run 21a's 30 um on the test mux NAND2), not
+to place a phase within the 9.2 ps window. In lo every pin has more than 113
+ps of margin on the placed table.
+
 What limits it
 --------------
 
