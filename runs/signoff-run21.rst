@@ -92,23 +92,33 @@ lowest 347.84 ps (*Clock distribution rounds of release 1.2*), so
 Release run
 -----------
 
-``make signoff`` was started from a clean checkout of commit 213b837
-(release 1.2) with an empty ``build`` and THREADS=8. It rebuilt the layout,
-the same as run 21 to the byte (the same final DEF as the layout of record),
-and the views. Its sign-off command was killed by the kernel's out-of-memory
-killer after 23 minutes, because a rehearsal of continuous integration ran
-beside it, so the target gave no verdict of the command. The command was
-then run again alone in the same checkout with the release bars, in 76
-minutes::
+``make signoff`` ran in one piece from a clean checkout of commit 213b837
+(release 1.2) with an empty ``build`` and THREADS=8, alone on the machine:
+11,895 s in all (3 h 18 min), with at most 36.5 GB of the machine's memory
+in use. It rebuilt the layout, the same as run 21 to the byte (the same
+final DEF as the layout of record), and the views in 18 minutes. Its
+sign-off command ran for 126 minutes with the release bars::
 
-    signoff run signoff/fxs.toml --release --out build/signoff/release2
+    signoff run signoff/fxs.toml --release --out build/signoff/full
 
     PASS  lock         3 of 3 items passed, 0 s
     PASS  rebuilt      17 of 17 items passed, 0 s
-    PASS  slack        96 of 96 items passed, 726 s
-    PASS  faults       5 of 5 items passed, 301 s
+    PASS  slack        96 of 96 items passed, 1113 s
+    PASS  routing      6 of 6 items passed, 2433 s
+    PASS  exceptions   3 of 3 items passed, 7064 s
+    PASS  faults       5 of 5 items passed, 471 s
     PASS  record       16 of 16 items passed, 0 s
     SIGNOFF PASS fxs: 31 passed; not applicable: frozen, antenna, levels
 
-Every other check passed as in the record run. The project's measurements
-of the same ``make signoff`` are in the README (Release 1.2).
+Every other check passed as in the record run. The timing groups took
+longer than in the record run (exceptions ended at 7,064 s). The project's
+measurements of the same target then ran for 54 minutes; all passed but
+``make stage-table`` and ``make switch-sdf``, which failed at SS at the
+pins that the two open rows name, so the target ended with make's error
+status 2. The README (Release 1.2) lists each measurement.
+
+An earlier start of the same target in another clean checkout had its
+sign-off command killed by the kernel's out-of-memory killer after 23
+minutes, because a rehearsal of continuous integration ran beside it; the
+command, run again alone in that checkout with the release bars, said
+SIGNOFF PASS, 31 passed, in 76 minutes.
