@@ -15,7 +15,7 @@ calendar model of the *Requena-FXS protocol models* found, fixed in the RTL
 after the freeze. T1 and T2 are faults that the testbench showed after the
 RTL freeze.
 
-F1 to F5 and V1 to V4 come from a reading of release 1.1 against its own
+F1 to F6 and V1 to V4 come from a reading of release 1.1 against its own
 records, made before the clock distribution of release 1.2 was planned. The
 plan for the new mux chain and trunk was then read by one reviewer with only
 the requirements, this specification and the plan, which gave P1 to P9. The
@@ -373,6 +373,26 @@ the clock and reset simulation by their own names.
        (*Tools*, Equivalence).
      - ``make equiv`` on the release layout, ``make equiv-inject``,
        ``make equiv-copy-case``.
+   * - F6
+     - The checks that close the phase rows do not see every stage. On run
+       20 ``make clock-report`` reads only the sinks; the taps' 349.1 ps
+       came from the trunk table on the placed database at SS and FF with
+       the routed parasitics given by hand, outside ``make signoff``. The
+       switching simulation probes core_clk, one root stage and four sinks
+       picked by arrival, not those with the least phase, and finds
+       core_clk by the combine's instance name.
+     - medium
+     - ``make stage-table`` times every stage from the clock ports to the
+       extreme and shortest-phase pins below each tap on the routed layout
+       with each corner's extracted parasitics, at SS, TT and FF in hi and
+       lo, fails under 350 ps, and is part of ``make signoff``. The
+       switching simulation finds core_clk by its clock cone and probes
+       every stage of core_clk's polarity to the lowest and highest tap,
+       those taps and the sinks with the least high and low phase from the
+       stage tables and the clock report.
+     - ``make stage-table`` and ``make switch-sdf`` in the one-piece ``make
+       signoff`` of release 1.2 (both fail at SS on the open rows),
+       ``make switch-sdf-inject`` (nine planted faults caught).
    * - V1
      - One mean correction at the taps: the lowest tap reads 349.06 ps and the
        sink with the least low phase 350.60 ps, 9.34 ps apart against a
