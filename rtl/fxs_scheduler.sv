@@ -346,8 +346,12 @@ module fxs_scheduler #(
       inst_flushed <= '0;
     end else begin
       inst_aligned <= aligned_after;
+      // A flush takes the count of the rounds that each member of its group
+      // holds, and that of the disabled member too, so that those rounds are
+      // discarded even when the member is enabled again, in any group, before
+      // its discards end.
       for (int i = 0; i < 16; i++) begin
-        inst_flushed[i] <= cfg_enable[i] && (flush_inst & same_group_next[i]) != 16'd0;
+        inst_flushed[i] <= disabled[i] || (cfg_enable[i] && (flush_inst & same_group_next[i]) != 16'd0);
       end
       for (int i = 0; i < 16; i++) begin
         if (discard_grant[i]) begin
@@ -663,7 +667,7 @@ module fxs_scheduler #(
   end
   assert property (@(posedge clk) disable iff (!rst_n) deferred_low_full == (deferred_count[7:0] == 8'hff) && deferred_high_full == (deferred_count[15:8] == 8'hff));
   for (genvar i = 0; i < 16; i++) begin : gen_flushed_check
-    assert property (@(posedge clk) disable iff (!rst_n) inst_flushed[i] == (enable_q[i] && flush_group[group_flat[4 * i +: 4]]));
+    assert property (@(posedge clk) disable iff (!rst_n) $past(rst_n) |-> inst_flushed[i] == ((enable_q[i] && flush_group[group_flat[4 * i +: 4]]) || $past(disabled[i])));
     assert property (@(posedge clk) disable iff (!rst_n) flush_low_full[i] == (flush_count_flat[16 * i +: 8] == 8'hff) && flush_high_full[i] == (flush_count_flat[16 * i + 8 +: 8] == 8'hff));
   end
   assert property (@(posedge clk) disable iff (!rst_n) !c6_cfg || c6_grant == 16'd0);
