@@ -69,6 +69,7 @@
       "+test=backtoback",
       "+test=cfgsat",
       "+test=flush",
+      "+test=rejoin",
       "+test=reset",
       "+test=rateswitch",
       "+test=workload"

@@ -169,6 +169,12 @@ module fxs_tb;
   int far_end_failed = 0;
   int switch_errors_seen = 0;
 
+  // Released rounds by instance and round number
+  bit track_rounds = 0;
+  int tracked_inst[$];
+  int tracked_number[$];
+  int tracked_cycle[$];
+
   function void error(string message);
     model.error(message);
   endfunction
@@ -231,6 +237,26 @@ module fxs_tb;
     end
     scoreboard.sample(cycle, out_resp, out_data, out_client);
     if (far_end_check && out_resp === 1'b0) check_far_end(out_data, out_client);
+    if (track_rounds && out_resp === 1'b0) track_round(out_data);
+  endfunction
+
+  // Record the instance and round number that the payload of a data beat
+  // carries, or instance -1 when every block is the error block
+  function void track_round(logic [1319:0] data);
+    int inst;
+    int number;
+    inst = -1;
+    number = -1;
+    for (int k = 0; k < 20 && inst < 0; k++) begin
+      logic [63:0] payload;
+      payload = data[66 * k +: 64];
+      if (payload == ERROR_PAYLOAD || payload[35:31] != 5'(k)) continue;
+      inst = payload[63:60];
+      number = payload[59:36];
+    end
+    tracked_inst.push_back(inst);
+    tracked_number.push_back(number);
+    tracked_cycle.push_back(cycle);
   endfunction
 
   // A released round must carry the client tags of the calendar that the far
@@ -1763,6 +1789,135 @@ module fxs_tb;
     expect_true(model.flush_count == flushes + 1, "the disable flushed group 5 alone");
   endtask
 
+  // Test: a member disabled and enabled again while its flush discards
+  // Instance 4 (PHY 1) and instance 3 (PHY 2) form group 2, and instance 4
+  // alone sends a frame, so that it holds fifteen rounds, then its
+  // frame-start round and one more. One of the two is then disabled and
+  // enabled again 1 to 8 cycles later, and once instance 4 is enabled in
+  // group 3 instead.
+  // Every round offered before the disable must be discarded, and each
+  // member's first round out after it must be its next frame-start round.
+  task automatic test_rejoin();
+    for (int gap = 1; gap <= 8; gap++) rejoin_case(4, gap, 2);
+    for (int gap = 1; gap <= 8; gap++) rejoin_case(3, gap, 2);
+    rejoin_case(4, 1, 3);
+  endtask
+
+  task automatic rejoin_case(int leaving, int gap, int rejoin_group);
+    int holder = 4;
+    int partner = 3;
+    int members[2] = '{3, 4};
+    int offered[INSTANCES];
+    int flagged[INSTANCES];
+    int disable_cycle;
+    int enable_cycle;
+    int held;
+    int stale;
+    string label;
+    label = $sformatf("instance %0d leaves, enabled in group %0d after %0d cycles", leaving, rejoin_group, gap);
+    progress(label);
+    start_run();
+    scoreboard.clear_statistics();
+    configure(holder, 2, 1, 20'h2E301);
+    configure(partner, 2, 2, 20'h2E301);
+    settle();
+    open_stream(holder, 2, 20'h2E301, 1);
+    open_stream(partner, 2, 20'h2E301, 2);
+    set_period('{holder, partner}, 0);
+    traffic_on = 1;
+    wait_until_aligned('{2});
+    cycles(100);
+    traffic_on = 0;
+
+    // Bring both members through the same frame-start round
+    while (streams[partner].beats < streams[holder].beats) void'(offer_beat(partner));
+    while (streams[holder].beats_to_flag() > 2) begin
+      void'(offer_beat(holder));
+      void'(offer_beat(partner));
+    end
+    repeat (2) begin
+      void'(offer_beat(holder));
+      void'(offer_beat(partner));
+    end
+    while (raw_queue.size() > 0) cycles(1);
+    cycles(40);
+    expect_true(model.aligned[2] && model.stored[holder].size() == 0 && model.stored[partner].size() == 0,
+                "group 2 aligned with every round released");
+
+    // Let instance 4 alone send its frame, its next marker and two data rounds
+    while (streams[holder].beats_to_flag() > 2) void'(offer_beat(holder));
+    void'(offer_beat(holder));
+    repeat (2) if (!offer_beat(holder)) error("check failed: the marker is not followed by two data rounds");
+    while (raw_queue.size() > 0) cycles(1);
+    cycles(12);
+    held = model.stored[holder].size();
+    progress($sformatf("instance %0d holds %0d rounds, the last but one flagged", holder, held));
+    expect_true(held >= 10 && model.stored[holder][held - 2].frame_start,
+                "at least eight unflagged rounds held ahead of the frame-start round");
+
+    // Disable and enable again, gap cycles apart, once every round is stored
+    foreach (members[m]) offered[members[m]] = streams[members[m]].rounds;
+    tracked_inst.delete();
+    tracked_number.delete();
+    tracked_cycle.delete();
+    track_rounds = 1;
+    raw_queue.push_back(make_command(OP_REG_WRITE, leaving, REG_CTRL, 32'h20));
+    while (raw_queue.size() > 0) cycles(1);
+    disable_cycle = cycle;
+    cycles(gap - 1);
+    raw_queue.push_back(make_command(OP_REG_WRITE, leaving, REG_CTRL, {24'h0, 4'(rejoin_group), 4'h1}));
+    while (raw_queue.size() > 0) cycles(1);
+    enable_cycle = cycle;
+    expect_true(enable_cycle - disable_cycle == gap, "CTRL writes offered gap cycles apart");
+    cycles(60);
+
+    // Send the next frame start of instance 3, then of instance 4
+    foreach (members[m]) begin
+      while (streams[members[m]].beats_to_flag() > 2) void'(offer_beat(members[m]));
+      void'(offer_beat(members[m]));
+      flagged[members[m]] = streams[members[m]].rounds;
+      void'(offer_beat(members[m]));
+    end
+    while (raw_queue.size() > 0) cycles(1);
+    cycles(40);
+    track_rounds = 0;
+
+    // No round offered before the disable may leave
+    stale = 0;
+    foreach (tracked_inst[i]) begin
+      if (tracked_inst[i] < 0) begin
+        error($sformatf("check failed: %s: a round of error blocks alone left in cycle %0d", label, tracked_cycle[i]));
+      end else if (tracked_inst[i] != holder && tracked_inst[i] != partner) begin
+        error($sformatf("check failed: %s: instance %0d round %0d left in cycle %0d", label, tracked_inst[i],
+                        tracked_number[i], tracked_cycle[i]));
+      end else if (tracked_number[i] < offered[tracked_inst[i]]) begin
+        stale++;
+        error($sformatf("check failed: %s: instance %0d round %0d, offered before the disable in cycle %0d, left in cycle %0d",
+                        label, tracked_inst[i], tracked_number[i], disable_cycle, tracked_cycle[i]));
+      end
+    end
+
+    // The first release after the flush is the pair of new frame-start rounds
+    foreach (members[m]) begin
+      int first;
+      first = -1;
+      foreach (tracked_inst[i]) if (first < 0 && tracked_inst[i] == members[m]) first = i;
+      if (first < 0) begin
+        error($sformatf("check failed: %s: instance %0d released nothing after the disable", label, members[m]));
+      end else if (tracked_number[first] != flagged[members[m]]) begin
+        error($sformatf("check failed: %s: first round of instance %0d after the disable is round %0d, expected its frame-start round %0d",
+                        label, members[m], tracked_number[first], flagged[members[m]]));
+      end
+    end
+    if (rejoin_group == 2) begin
+      expect_true(tracked_inst.size() >= 2 && tracked_inst[0] == holder && tracked_inst[1] == partner,
+                  $sformatf("%s: first release after the disable is instance %0d, then %0d", label, holder, partner));
+    end
+    progress($sformatf("%0d rounds left after the disable, %0d of them offered before it, the first in cycle %0d",
+                       tracked_inst.size(), stale, tracked_inst.size() > 0 ? tracked_cycle[0] : -1));
+    quiesce(100, 2000);
+  endtask
+
   // Offer the next beat of one stream alone, and tell whether it is data
   function automatic bit offer_beat(int inst);
     beat_t beat;
@@ -2338,6 +2493,7 @@ module fxs_tb;
       "backtoback": test_backtoback();
       "cfgsat": test_cfgsat();
       "flush": test_flush();
+      "rejoin": test_rejoin();
       "reset": test_reset();
       "rateswitch": test_rateswitch();
       "workload": test_workload();
