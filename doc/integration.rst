@@ -1013,7 +1013,8 @@ What the chip provides
 The constraints and the analysis above assume the following of the chip.
 
 - ``clk_hi`` with a 50% duty cycle at the port (see Clocks), ``clk_lo`` and
-  ``scan_clk``, each from its own source and asynchronous to the others.
+  ``scan_clk``, each from its own source and asynchronous to the others. Each
+  clock input rests low while it is stopped or unused.
 - A driver at every input at least as strong, and a load at every output no
   larger, than those in Port budgets. The timing models are written without
   an input driver, so your own driver and wire are added to them at chip

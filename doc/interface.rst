@@ -189,7 +189,7 @@ Command
 -------
 
 The command sits in the payload of block 0. Headers are ignored, and so are
-blocks 4 to 19.
+blocks 4 to 19. Blocks 1 to 3 are read by CAL_WRITE alone.
 
 .. list-table::
    :header-rows: 1
@@ -210,7 +210,7 @@ blocks 4 to 19.
    * - [39:32]
      - Ignored.
    * - [31:0]
-     - Write data of REG_WRITE.
+     - Write data of REG_WRITE, ignored by the other commands.
 
 .. list-table::
    :header-rows: 1
@@ -275,8 +275,9 @@ registers reset to 0.
      - RO, a read clears bits 7 to 9
      - [0] frame lock, [1] multiframe lock, [2] C, [3] CR, [4] CA, [5] group
        mismatch, [6] PHY mismatch, [7] cr_changed, [8] ca_changed, [9]
-       switch_error, [10] aligned, [11] drained
-       (global), [19:12] rounds stored for the instance (0 to 32).
+       switch_error, [10] aligned, [11] drained (global), [19:12] rounds
+       stored for the instance and not yet granted for a read or a discard
+       (0 to 32).
    * - ``0x11``
      - CRC_ERRORS
      - RO
@@ -320,7 +321,8 @@ has members and is aligned. A disabled instance is not a member of that group,
 its data beats are discarded, and enabling it sends the group back to
 aligning, so the group's state tells nothing about the instance. The read
 takes the enable in its cycle 4, so a read offered after a CTRL write that
-disables the instance returns 0 in bit 10.
+disables the instance returns 0 in bit 10. The order between a read and a
+change of the group's alignment is free.
 
 Status
 ------
@@ -432,9 +434,12 @@ row, bank or port, or says that the order is free.
        Where that prefix ends depends on the cycle, so this order is free.
        After it, nothing of the group leaves until the group is aligned again,
        no beat leaves twice, and no other group's beat is lost, changed or
-       sent under the flushed group's tags. The rounds that a member held
-       when the flush acted are discarded. Rounds that arrive later are
-       aligned and released as usual.
+       sent under the flushed group's tags. The rounds that a member held when
+       the flush acted are discarded, and so are those of a disabled member,
+       even when it is enabled again, in any group, before its discards end.
+       The rounds held are those offered before the overflowing round or the
+       disabling configuration beat. Rounds offered after it are aligned and
+       released as usual.
    * - Two beats of one instance back to back
      - The second sees all updates made by the first (lock state, counters,
        fields and calendar select), at a distance of one cycle or more. The

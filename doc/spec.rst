@@ -192,8 +192,13 @@ Overhead frame
 
 The PCS slice sends each overhead block alone, in block 0 of a beat with
 ``in_oh`` set. Eight consecutive overhead blocks of an instance form an
-overhead frame, at positions 0 to 7, and 32 frames form a multiframe. The data
-rounds between overhead blocks are not counted.
+overhead frame, at positions 0 to 7, and 32 frames form a multiframe. The PCS
+sends the 1,023 data rounds of FlexE between two overhead blocks of an
+instance, and they are not counted. Group alignment relies on frames that long.
+After a misalignment or a return to aligning, a member whose flagged round
+belongs to an earlier frame than its partners' overflows, and the group
+realigns on the next frame start, losing up to one frame of rounds. Shorter
+frames are not supported.
 
 .. list-table::
    :header-rows: 1
@@ -216,7 +221,8 @@ rounds between overhead blocks are not counted.
      - any
      - Management channel, ignored.
 
-Bits not listed are ignored. The headers of positions 1 and 2 are not checked.
+Bits not listed are ignored. Positions 1 and 2 may carry either valid header. A
+block with an invalid header is replaced on entry and read as the error block.
 A block counts as a marker when its header is ``2'b10``, payload [7:0] is
 ``8'h4B`` and payload [35:32] is ``4'h5``.
 
@@ -255,15 +261,16 @@ Each instance keeps a position (0 to 7), a count of good markers, a count of
 misses and a lock bit.
 
 While not locked, a marker sets the position to 0. The count of good markers
-goes up by one when the marker came exactly eight overhead blocks after the
-previous one (the position was 7), and is set to 1 otherwise. Lock is gained
+goes up by one when the position was 7, that is a multiple of eight overhead
+blocks after the previous marker, and is set to 1 otherwise. Lock is gained
 when the count reaches 2. Blocks that are not markers advance the position.
 
 While locked, the position advances by one with each overhead block. At
 position 0 a marker clears the miss count and any other block increments it.
 Five misses in a row lose lock. A marker at another position is ignored. Each
 loss of frame lock increments the instance's lock-loss counter (16 bits,
-saturating) and also loses multiframe lock.
+saturating) and also loses multiframe lock. A loss of lock clears the count, so
+lock returns after two markers eight blocks apart, as after reset.
 
 Accepted frames
 ---------------
@@ -557,10 +564,11 @@ cycle earlier still leaves. A cancelled read still reads the macros and frees
 its row like any read, but produces no output.
 
 Each member then discards the rounds it held when the flush acted, one discard
-a slot, and a disabled member discards all it holds. The engine returns to
-aligning, and rounds that arrive after the flush has acted are stored and
-aligned as usual. An overflow is counted in the FLUSHES counter of the
-overflowing member. A disable is not counted.
+a slot, and a disabled member discards all it held, even when it is enabled
+again, in any group, before those discards end. The engine returns to aligning,
+and the rounds offered after the overflowing round or the disabling
+configuration beat are stored and aligned as usual. An overflow is counted in
+the FLUSHES counter of the overflowing member. A disable is not counted.
 
 Arbiter
 -------
@@ -629,7 +637,9 @@ The members of a group are enabled one register write at a time, and until the
 last one is enabled the group releases the rounds of the members enabled so
 far. To keep those rounds from reaching clients, mark the group's calendar
 slots unavailable until all members are enabled and the group is aligned, then
-write the calendar rows with the clients.
+write the clients into the calendar not in use and have the far end switch to
+it with the CR and CA handshake, because the row in use stays busy while a
+member leads its group.
 
 Calendar demux and output
 =========================
@@ -870,10 +880,11 @@ clock. This table gives what each domain's reset does while it lasts.
 A domain whose clock does not run stays in reset after ``rst_n`` rises. This
 holds off only the mux side of that clock, and it matters only when the clock
 is selected. ``core_clk`` then does not start, and the core stays in reset
-until the clock runs. In functional mode the core leaves reset at most 16
-cycles of the selected clock after ``rst_n`` rises. Beats offered while the
-core reset lasts are ignored and produce nothing, and all beats from the first
-cycle after it ends are accepted.
+until the clock runs. This holds for a clock that rests low. A clock stopped
+high keeps its mux gate open and holds ``core_clk`` high. In functional mode
+the core leaves reset at most 16 cycles of the selected clock after ``rst_n``
+rises. Beats offered while the core reset lasts are ignored and produce
+nothing, and all beats from the first cycle after it ends are accepted.
 
 A reset during a clock switch abandons the switch. In functional mode both
 sides restart from off, and ``core_clk`` comes up on the clock that
@@ -914,14 +925,14 @@ state arbitrary, so reset the block after scan shift and before traffic.
      - Minimum length
      - Reason
    * - rst_n, functional mode
-     - 10 ns
+     - 10 ns, and at least one scan_clk period
      - An ICG whose enable clears can still pass the high phase it is in,
-       which at scan_clk is 2.5 ns. 10 ns lets all gated clocks stop before
-       any side restarts, with margin for the reset tree.
+       which at scan_clk is half its period. The length lets all gated clocks
+       stop before any side restarts, with margin for the reset tree.
    * - rst_n, test mode
-     - 40 ns, with scan_clk running
-     - Eight scan_clk cycles. A scan side that was off comes on within three,
-       and the rest clock the synchronous reset into the core.
+     - Eight scan_clk cycles (40 ns at 200 MHz), with scan_clk running
+     - A scan side that was off comes on within three cycles, and the rest
+       clock the synchronous reset into the core.
    * - Domain resets
      - Two cycles of the domain's clock
      - Set by the synchronizers. No other length applies.
