@@ -190,8 +190,8 @@ endif
 
 # Testbench runs
 BENCH_FILES = $(RTL_FILES) $(RTL_MODELS) $(sort $(wildcard model/*.sv)) tb/fxs_tb_pkg.sv tb/fxs_tb.sv
-BENCH_TESTS = config overhead calswitch skew16 bankcase smallgroups backtoback cfgsat flush rejoin \
-  reset rateswitch workload
+BENCH_TESTS = config overhead calswitch skew16 bankcase smallgroups backtoback cfgsat flush reset \
+  rateswitch workload
 # Extra plusargs for every run, such as +verbose or +seed=N
 BENCH_OPTIONS ?=
 bench:

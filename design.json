@@ -69,7 +69,6 @@
       "+test=backtoback",
       "+test=cfgsat",
       "+test=flush",
-      "+test=rejoin",
       "+test=reset",
       "+test=rateswitch",
       "+test=workload"

@@ -2492,7 +2492,10 @@ module fxs_tb;
       "smallgroups": test_smallgroups();
       "backtoback": test_backtoback();
       "cfgsat": test_cfgsat();
-      "flush": test_flush();
+      "flush": begin
+        test_flush();
+        test_rejoin();
+      end
       "rejoin": test_rejoin();
       "reset": test_reset();
       "rateswitch": test_rateswitch();
