@@ -63,7 +63,7 @@ $(STAMPS)/route.hash: $(STAMPS)/cts.hash FORCE
 	$(STAMP) $@ $< --settings flow/config.mk:route
 
 $(STAMPS)/final.hash: $(STAMPS)/route.hash FORCE
-	$(STAMP) $@ $< flow/layer_rc.tcl --settings flow/config.mk:final
+	$(STAMP) $@ $< flow/pre_final.tcl flow/layer_rc.tcl flow/clock_eco.tcl flow/clock_eco.txt --settings flow/config.mk:final
 
 # Each stage saves its database, and the next starts from it
 $(FLOW_RESULTS)/1_synth.odb: $(STAMPS)/netlist.hash
@@ -425,6 +425,18 @@ clock-sizes:
 	$(PYTHON) scripts/clock_sizes.py --router $(ROUTER_EXE) --db $(CLOCK_SIZES_DB) --spef-dir $(CLOCK_SIZES_SPEF_DIR) \
 	  --stage-dir $(STAGE_DIR) --out flow/clock_sizes.txt --work $(BUILD)/clock_sizes --run "$(CLOCK_SIZES_RUN)" \
 	  --passes $(CLOCK_SIZES_PASSES)
+# Clock gate sizes on the routed layout
+#
+# Searches the sizes of the clock gates on the stage tables' extreme paths and
+# of the two mux gates among the gates of one outline, on the final layout,
+# and writes flow/clock_eco.txt, which the final stage applies without new
+# routing.
+.PHONY: clock-eco
+clock-eco:
+	@test -n "$(CLOCK_SIZES_RUN)" || { echo "clock-eco: name the layout's run in CLOCK_SIZES_RUN"; exit 1; }
+	$(PYTHON) scripts/clock_sizes.py --router $(ROUTER_EXE) --db $(CLOCK_SIZES_DB) --spef-dir $(CLOCK_SIZES_SPEF_DIR) \
+	  --stage-dir $(STAGE_DIR) --out flow/clock_eco.txt --work $(BUILD)/clock_eco --run "$(CLOCK_SIZES_RUN)" \
+	  --passes $(CLOCK_SIZES_PASSES) --gates-only --insertion-guard 2
 STAGE_SPEF = $(if $(STAGE_SPEF_DIR),$(STAGE_SPEF_DIR)/fxs_top_$(STAGE_TAG_$(1)).spef)
 
 .PHONY: stage-table stage-table-placed

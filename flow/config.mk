@@ -112,4 +112,7 @@ export POST_CTS_TCL = $(FXS_FLOW)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 15
 
 # Final stage
-export PRE_FINAL_REPORT_TCL = $(FXS_FLOW)/layer_rc.tcl
+# The clock gate ECO table is searched on the routed layout (make clock-eco)
+# and swaps gates within one outline, so it needs no new routing.
+export PRE_FINAL_REPORT_TCL = $(FXS_FLOW)/pre_final.tcl
+export CLOCK_ECO_FILE = $(FXS_FLOW)/clock_eco.txt

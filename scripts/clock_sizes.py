@@ -30,6 +30,11 @@ MUX_CELLS = [
 TREE_CELLS = ["BUFx12f", "BUFx6f", "BUFx10", "BUFx16f"]
 GATE_CELLS = ["ICGx8DC", "ICGx6p67DC", "ICGx5p33DC"]
 
+# These clock gates share one outline and the same pin and blockage shapes,
+# so the routed layout takes any of them in place of another
+ECO_GATE_CELLS = ["ICGx2p67DC", "ICGx4DC", "ICGx5p33DC", "ICGx6p67DC", "ICGx8DC"]
+ECO_MUX_GATES = ["u_clock.u_rate_mux.u_gate_a.u_cell", "u_clock.u_test_mux.u_gate_a.u_cell"]
+
 
 class Session:
     """One router session that times the layout at one corner."""
@@ -93,7 +98,7 @@ def score(phases, period, bound, first_sink, sink_margin):
             if index >= first_sink and (worst_sink is None or margin < worst_sink):
                 worst_sink = margin
     lowest = heapq.nsmallest(30, margins)
-    return worst[0] + 0.3 * sum(lowest) / len(lowest) - 20.0 * max(0.0, sink_margin - worst_sink), worst
+    return worst[0] + 0.3 * sum(lowest) / len(lowest) - 20.0 * max(0.0, sink_margin - worst_sink), worst + (worst_sink,)
 
 
 def main():
@@ -106,11 +111,16 @@ def main():
     parser.add_argument("--work", required=True)
     parser.add_argument("--run", required=True)
     parser.add_argument("--passes", type=int, default=2)
+    parser.add_argument("--gates-only", action="store_true",
+                        help="size only the clock gates, within one outline, for the routed layout's ECO table")
     parser.add_argument("--period", type=float, default=709.0)
     parser.add_argument("--bound", type=float, default=350.0)
     parser.add_argument("--max-insertion", type=float, default=440.0)
+    parser.add_argument("--insertion-limit", type=float, default=450.0)
+    parser.add_argument("--insertion-guard", type=float, default=10.0)
     parser.add_argument("--max-skew", type=float, default=48.0)
-    parser.add_argument("--sink-margin", type=float, default=0.3)
+    # A rebuild with new sizes moved the sinks' phases by up to 1.6 ps
+    parser.add_argument("--sink-margin", type=float, default=2.0)
     args = parser.parse_args()
 
     # Take the pins and tree buffers of the stage tables' extreme paths
@@ -146,12 +156,19 @@ def main():
     print(f"clock_sizes: {len(names)} judged pins a corner, {len(buffers)} tree buffers and {len(gates)} clock gates"
           " on the extreme paths")
 
-    variables = list(MUX_CELLS)
-    for level, count in enumerate(TRUNK_COUNTS):
-        variables += [(f"clktrunk_{level}_{index}", TRUNK_CELLS[level]) for index in range(count)]
-    fixed = [name for name, _ in variables]
-    variables += [(name, TREE_CELLS) for name in sorted(buffers)]
-    variables += [(name, GATE_CELLS) for name in sorted(gates)]
+    # Choose the cells to size
+    # The ECO table changes only clock gates within their outline, so the
+    # routed wires stay and the search's figures hold for the result.
+    if args.gates_only:
+        variables = [(name, ECO_GATE_CELLS) for name in ECO_MUX_GATES + sorted(gates)]
+        fixed = []
+    else:
+        variables = list(MUX_CELLS)
+        for level, count in enumerate(TRUNK_COUNTS):
+            variables += [(f"clktrunk_{level}_{index}", TRUNK_CELLS[level]) for index in range(count)]
+        fixed = [name for name, _ in variables]
+        variables += [(name, TREE_CELLS) for name in sorted(buffers)]
+        variables += [(name, GATE_CELLS) for name in sorted(gates)]
 
     def measure():
         values = run_all(sessions, 'puts "phases [phases]"', "phases")
@@ -161,11 +178,16 @@ def main():
         return value, worst, [(float(late), float(late) - float(early)) for late, early in timing]
 
     # Charge each picosecond of insertion delay at SS and of skew over their caps
+    # Insertion delay within the guard of the specification's limit costs as
+    # much as a sink under its margin, because the next build, placed and
+    # routed again with the new sizes, read up to 6.5 ps more than the search
+    # predicted.
     def penalty(timing):
         charge = 0.0
         for session, (late, skew) in zip(sessions, timing):
             if session.corner == "slow":
                 charge += max(0.0, late - args.max_insertion)
+                charge += 100.0 * max(0.0, late - args.insertion_limit + args.insertion_guard)
             charge += max(0.0, skew - args.max_skew)
         return 0.2 * charge
 
@@ -177,7 +199,8 @@ def main():
     # Step through the cells, keeping each size that raises the score
     best, worst, limits = measure()
     best -= penalty(limits)
-    print(f"clock_sizes: start, least margin {worst[0]:+.2f} ps at {names[worst[2]]} ({worst[1]}), insertion and skew "
+    print(f"clock_sizes: start, least margin {worst[0]:+.2f} ps at {names[worst[2]]} ({worst[1]}), at the sinks {worst[4]:+.2f} ps,"
+          " insertion and skew "
           + ", ".join(f"{late:.1f}/{skew:.1f} ps" for late, skew in limits), flush=True)
     for number in range(args.passes):
         for name, cells in variables:
@@ -194,7 +217,7 @@ def main():
                 current[name] = choice
         _, _, timing = measure()
         print(f"clock_sizes: pass {number + 1}, least margin {worst[0]:+.2f} ps at {names[worst[2]]} ({worst[1]}),"
-              " insertion and skew " + ", ".join(f"{late:.1f}/{skew:.1f} ps" for late, skew in timing), flush=True)
+              f" at the sinks {worst[4]:+.2f} ps, insertion and skew " + ", ".join(f"{late:.1f}/{skew:.1f} ps" for late, skew in timing), flush=True)
     for session in sessions:
         session.process.stdin.write("exit\n")
         session.process.stdin.close()
@@ -212,7 +235,8 @@ def main():
                     previous[fields[0]] = fields[1]
     previous.update({name: current[name] for name in changed})
     with open(args.out, "w") as table:
-        table.write("# Clock cell sizes, generated by make clock-sizes (scripts/clock_sizes.py)\n")
+        target = "make clock-eco" if args.gates_only else "make clock-sizes"
+        table.write(f"# Clock cell sizes, generated by {target} (scripts/clock_sizes.py)\n")
         table.write(f"# from {args.run}, least margin {worst[0]:+.2f} ps to {args.bound:.0f} ps\n")
         for name in sorted(previous):
             table.write(f"{name} {previous[name]}\n")

@@ -57,10 +57,18 @@ foreach inst [$block getInsts] {
 }
 lappend judged {*}$sinks
 
+# Give the high phase of the late or the early arrivals, whichever lies
+# further from half the period, as the clock report judges a sink by both
 proc high {pin} {
   global period
-  set high [expr {[get_property $pin arrival_max_fall] - [get_property $pin arrival_max_rise]}]
-  return [expr {$high - $period * floor($high / $period)}]
+  set late [expr {[get_property $pin arrival_max_fall] - [get_property $pin arrival_max_rise]}]
+  set early [expr {[get_property $pin arrival_min_fall] - [get_property $pin arrival_min_rise]}]
+  set late [expr {$late - $period * floor($late / $period)}]
+  set early [expr {$early - $period * floor($early / $period)}]
+  if {abs($early - $period / 2) > abs($late - $period / 2)} {
+    return $early
+  }
+  return $late
 }
 
 proc swap {name cell} {
