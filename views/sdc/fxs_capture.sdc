@@ -78,15 +78,15 @@ set_propagated_clock [all_clocks]
 # into every scan flop and clock gate together.
 # Count the port delays from the clock pin of the register nearest the mean
 # arrival of scan_clk at every corner, which scan_clk reaches at
-# SS 299.7 to 371.8 ps, TT 235.3 to 290.4 ps, FF 200.8 to 246.8 ps (early to
+# SS 298.8 to 377.2 ps, TT 238.2 to 299.2 ps, FF 206.2 to 258.2 ps (early to
 # late) on the final layout. Minimum delays start from its early arrival and
 # maximum delays from its late one, as in the project's own constraints, so
 # the hold budget is unchanged.
-set_input_delay -clock scan_clk -reference_pin [get_pins {u_input.g_lane[10].r1_block[39]$_DFF_P_/CLK}] -max 2000 [get_ports {in_* scan_in* scan_en}]
-set_input_delay -clock scan_clk -reference_pin [get_pins {u_input.g_lane[10].r1_block[39]$_DFF_P_/CLK}] -min 20 [get_ports {in_* scan_in* scan_en}]
+set_input_delay -clock scan_clk -reference_pin [get_pins {u_input.g_lane[16].r1_block[16]$_DFF_P_/CLK}] -max 2000 [get_ports {in_* scan_in* scan_en}]
+set_input_delay -clock scan_clk -reference_pin [get_pins {u_input.g_lane[16].r1_block[16]$_DFF_P_/CLK}] -min 20 [get_ports {in_* scan_in* scan_en}]
 
-set_output_delay -clock scan_clk -reference_pin [get_pins {u_input.g_lane[10].r1_block[39]$_DFF_P_/CLK}] -max 2250 [all_outputs]
-set_output_delay -clock scan_clk -reference_pin [get_pins {u_input.g_lane[10].r1_block[39]$_DFF_P_/CLK}] -min 10 [all_outputs]
+set_output_delay -clock scan_clk -reference_pin [get_pins {u_input.g_lane[16].r1_block[16]$_DFF_P_/CLK}] -max 2250 [all_outputs]
+set_output_delay -clock scan_clk -reference_pin [get_pins {u_input.g_lane[16].r1_block[16]$_DFF_P_/CLK}] -min 10 [all_outputs]
 
 # Reset
 

@@ -76,15 +76,15 @@ set_propagated_clock [all_clocks]
 
 # Count the port delays from the clock pin of the register nearest the mean
 # arrival of clk_hi at every corner, which clk_hi reaches at
-# SS 337.2 to 420.6 ps, TT 263.7 to 326.8 ps, FF 224.3 to 276.8 ps (early to
+# SS 335.2 to 425.7 ps, TT 267.0 to 336.8 ps, FF 230.9 to 290.1 ps (early to
 # late) on the final layout. Minimum delays start from its early arrival and
 # maximum delays from its late one, as in the project's own constraints, so
 # the hold budget is unchanged.
-set_input_delay -clock clk_hi -reference_pin [get_pins {u_input.g_lane[10].r1_block[48]$_DFF_P_/CLK}] -max 284 [get_ports {in_* scan_in*}]
-set_input_delay -clock clk_hi -reference_pin [get_pins {u_input.g_lane[10].r1_block[48]$_DFF_P_/CLK}] -min 20 [get_ports {in_* scan_in*}]
+set_input_delay -clock clk_hi -reference_pin [get_pins {u_input.g_lane[16].r1_block[25]$_DFF_P_/CLK}] -max 284 [get_ports {in_* scan_in*}]
+set_input_delay -clock clk_hi -reference_pin [get_pins {u_input.g_lane[16].r1_block[25]$_DFF_P_/CLK}] -min 20 [get_ports {in_* scan_in*}]
 
-set_output_delay -clock clk_hi -reference_pin [get_pins {u_input.g_lane[10].r1_block[48]$_DFF_P_/CLK}] -max 319 [all_outputs]
-set_output_delay -clock clk_hi -reference_pin [get_pins {u_input.g_lane[10].r1_block[48]$_DFF_P_/CLK}] -min 10 [all_outputs]
+set_output_delay -clock clk_hi -reference_pin [get_pins {u_input.g_lane[16].r1_block[25]$_DFF_P_/CLK}] -max 319 [all_outputs]
+set_output_delay -clock clk_hi -reference_pin [get_pins {u_input.g_lane[16].r1_block[25]$_DFF_P_/CLK}] -min 10 [all_outputs]
 
 # Reset
 

@@ -76,15 +76,15 @@ set_propagated_clock [all_clocks]
 
 # Count the port delays from the clock pin of the register nearest the mean
 # arrival of clk_lo at every corner, which clk_lo reaches at
-# SS 336.1 to 419.8 ps, TT 262.6 to 325.9 ps, FF 223.1 to 275.7 ps (early to
+# SS 332.8 to 423.4 ps, TT 264.9 to 334.9 ps, FF 228.9 to 288.2 ps (early to
 # late) on the final layout. Minimum delays start from its early arrival and
 # maximum delays from its late one, as in the project's own constraints, so
 # the hold budget is unchanged.
-set_input_delay -clock clk_lo -reference_pin [get_pins {u_input.g_lane[10].r1_block[48]$_DFF_P_/CLK}] -max 377 [get_ports {in_* scan_in*}]
-set_input_delay -clock clk_lo -reference_pin [get_pins {u_input.g_lane[10].r1_block[48]$_DFF_P_/CLK}] -min 20 [get_ports {in_* scan_in*}]
+set_input_delay -clock clk_lo -reference_pin [get_pins {u_input.g_lane[16].r1_block[25]$_DFF_P_/CLK}] -max 377 [get_ports {in_* scan_in*}]
+set_input_delay -clock clk_lo -reference_pin [get_pins {u_input.g_lane[16].r1_block[25]$_DFF_P_/CLK}] -min 20 [get_ports {in_* scan_in*}]
 
-set_output_delay -clock clk_lo -reference_pin [get_pins {u_input.g_lane[10].r1_block[48]$_DFF_P_/CLK}] -max 424 [all_outputs]
-set_output_delay -clock clk_lo -reference_pin [get_pins {u_input.g_lane[10].r1_block[48]$_DFF_P_/CLK}] -min 10 [all_outputs]
+set_output_delay -clock clk_lo -reference_pin [get_pins {u_input.g_lane[16].r1_block[25]$_DFF_P_/CLK}] -max 424 [all_outputs]
+set_output_delay -clock clk_lo -reference_pin [get_pins {u_input.g_lane[16].r1_block[25]$_DFF_P_/CLK}] -min 10 [all_outputs]
 
 # Reset
 

@@ -78,15 +78,15 @@ set_propagated_clock [all_clocks]
 
 # Count the port delays from the clock pin of the register nearest the mean
 # arrival of scan_clk at every corner, which scan_clk reaches at
-# SS 298.6 to 371.1 ps, TT 233.7 to 288.8 ps, FF 199.1 to 244.8 ps (early to
+# SS 300.3 to 375.8 ps, TT 239.8 to 298.3 ps, FF 207.9 to 257.6 ps (early to
 # late) on the final layout. Minimum delays start from its early arrival and
 # maximum delays from its late one, as in the project's own constraints, so
 # the hold budget is unchanged.
-set_input_delay -clock scan_clk -reference_pin [get_pins {u_deskew.gen_queue[8].u_queue.entry[23][0]$_DFFE_PP_/CLK}] -max 2000 [get_ports {in_* scan_in*}]
-set_input_delay -clock scan_clk -reference_pin [get_pins {u_deskew.gen_queue[8].u_queue.entry[23][0]$_DFFE_PP_/CLK}] -min 20 [get_ports {in_* scan_in*}]
+set_input_delay -clock scan_clk -reference_pin [get_pins {u_deskew.gen_queue[5].u_queue.entry[7][1]$_DFFE_PP_/CLK}] -max 2000 [get_ports {in_* scan_in*}]
+set_input_delay -clock scan_clk -reference_pin [get_pins {u_deskew.gen_queue[5].u_queue.entry[7][1]$_DFFE_PP_/CLK}] -min 20 [get_ports {in_* scan_in*}]
 
-set_output_delay -clock scan_clk -reference_pin [get_pins {u_deskew.gen_queue[8].u_queue.entry[23][0]$_DFFE_PP_/CLK}] -max 2250 [all_outputs]
-set_output_delay -clock scan_clk -reference_pin [get_pins {u_deskew.gen_queue[8].u_queue.entry[23][0]$_DFFE_PP_/CLK}] -min 10 [all_outputs]
+set_output_delay -clock scan_clk -reference_pin [get_pins {u_deskew.gen_queue[5].u_queue.entry[7][1]$_DFFE_PP_/CLK}] -max 2250 [all_outputs]
+set_output_delay -clock scan_clk -reference_pin [get_pins {u_deskew.gen_queue[5].u_queue.entry[7][1]$_DFFE_PP_/CLK}] -min 10 [all_outputs]
 
 # Reset
 
