@@ -659,6 +659,29 @@ at the bars, and held one such mutant, the match of ``3'd6`` stuck at 1 in
 the compare for a cycle without a write. The bank fill caught it at its first
 check. The six survivors of that draw are answered in the next section.
 
+Member enabled again during its flush
+-------------------------------------
+
+The rejoin cases run at the end of the flush run, and ``+test=rejoin`` runs
+them alone. Instance 4 (PHY 1) and instance 3 (PHY 2) form group 2 and are
+brought through one frame start together. Instance 4 then sends the rest of
+its frame, its marker and two data rounds alone, so that it holds fifteen
+unflagged rounds, its frame-start round and one more. One member is disabled
+with a CTRL write and enabled again by a second CTRL write 1 to 8 cycles
+later. Both members then send up to their next frame-start round. Each of
+the 17 cases (gaps 1 to 8 for either member, and instance 4 enabled again in
+group 3) checks that no round offered before the disable leaves, that the
+first round of each member after it is its next frame-start round, and in
+group 2 that instance 4's round leaves ahead of instance 3's.
+
+The cases are seen to fail on a copy of the scheduler in which a disabled
+member discards only while it stays disabled, so that a member enabled again
+keeps its frame-start round and releases it beside its partner's next one.
+Every case with instance 4 disabled fails there, in the 16-group build and
+with the group count set to 6, and the cases with instance 3 disabled pass,
+since instance 3 holds nothing. On the RTL all 17 cases pass in both builds,
+and the flush run takes 2.9 s.
+
 Mutant survivors
 ================
 
