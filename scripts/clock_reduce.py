@@ -171,6 +171,65 @@ def source(netlist, drivers, net):
     return f"{'!' if inverted else ''}{net}"
 
 
+def cut_leaves(netlist, cells, drivers, net, depth, leaves):
+    """Collect the nets at which the logic cone of a net is cut, depth cells
+    back, looking through buffers and inverters."""
+    base = source(netlist, drivers, net).lstrip("!")
+    driver = drivers.get(base)
+    function = cells[netlist.instances[driver[0]][0]].get(driver[1]) if driver else None
+    if depth == 0 or function is None:
+        leaves.add(base)
+        return
+    pins = netlist.instances[driver[0]][1]
+    for pin in set(re.findall(r"[A-Za-z_]\w*", function)):
+        cut_leaves(netlist, cells, drivers, pins[pin], depth - 1, leaves)
+
+
+def cut_value(netlist, cells, drivers, net, depth, values, mask):
+    """Give the truth table of a net over the leaves of its cone cut depth
+    cells back."""
+    name = source(netlist, drivers, net)
+    base = name.lstrip("!")
+    driver = drivers.get(base)
+    function = cells[netlist.instances[driver[0]][0]].get(driver[1]) if driver else None
+    if depth == 0 or function is None:
+        value = values[base]
+    else:
+        pins = netlist.instances[driver[0]][1]
+        inputs = {pin: cut_value(netlist, cells, drivers, pins[pin], depth - 1, values, mask)
+                  for pin in set(re.findall(r"[A-Za-z_]\w*", function))}
+        expression = re.sub(r"[A-Za-z_]\w*", lambda match: f"v[{match.group(0)!r}]", function)
+        expression = expression.replace("!", "~").replace("*", "&").replace("+", "|")
+        value = eval(expression, {}, {"v": inputs}) & mask
+    return (~value & mask) if name.startswith("!") else value
+
+
+def equal_over_cut(netlist, cells, drivers, first, second, depths=(1, 2, 3), limit=16):
+    """Tell whether two nets are the same function of the nets at which both
+    cones are cut a few cells back, as where a repair cloned or rebuilt the
+    gates of an enable. Equal tables over one cut prove the nets equal, and
+    nets that no cut shows equal count as different."""
+    for depth in depths:
+        leaves = set()
+        cut_leaves(netlist, cells, drivers, first, depth, leaves)
+        cut_leaves(netlist, cells, drivers, second, depth, leaves)
+        if len(leaves) > limit:
+            return False
+        size = 1 << len(leaves)
+        mask = (1 << size) - 1
+        values = {}
+        for index, name in enumerate(sorted(leaves)):
+            block = (1 << (1 << index)) - 1
+            pattern = 0
+            for start in range(1 << index, size, 2 << index):
+                pattern |= block << start
+            values[name] = pattern
+        if (cut_value(netlist, cells, drivers, first, depth, values, mask)
+                == cut_value(netlist, cells, drivers, second, depth, values, mask)):
+            return True
+    return False
+
+
 def cone_function(netlist, cells, drivers, net, limit=16):
     """Give the support (sequential outputs and inputs) of the logic cone of a
     net and its truth table over that support, or None for a larger cone."""
@@ -257,6 +316,7 @@ def merge_copies(netlist, cells, pattern, reference):
 
     # Find the gate of each copy from its registers
     by_function = 0
+    by_cut = 0
     loads = netlist.loads()
     for name in copies:
         master, pins = netlist.instances[name]
@@ -277,6 +337,9 @@ def merge_copies(netlist, cells, pattern, reference):
                 continue
             if source(netlist, drivers, pins[pin]) == source(netlist, drivers, gate_pins[pin]):
                 continue
+            if equal_over_cut(netlist, cells, drivers, pins[pin], gate_pins[pin]):
+                by_cut += 1
+                continue
             copy_function = cone_function(netlist, cells, drivers, pins[pin])
             if copy_function is None or copy_function != cone_function(netlist, cells, drivers, gate_pins[pin]):
                 raise SystemExit(f"clock_reduce: {name} and {gate} differ at {pin}")
@@ -286,7 +349,7 @@ def merge_copies(netlist, cells, pattern, reference):
         del netlist.instances[name]
         replace_net(netlist, pins["GCLK"], gate_pins["GCLK"])
     print(f"clock_reduce: merged {len(copies)} clock gate copies into the gates of their registers"
-          f" (inputs equal by truth table: {by_function})", file=sys.stderr)
+          f" (inputs equal over a cut of their cones: {by_cut}, by truth table: {by_function})", file=sys.stderr)
 
 
 def main():

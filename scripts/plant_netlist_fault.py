@@ -14,6 +14,8 @@ def main():
                         help="put an inverter in front of an input pin")
     parser.add_argument("--connect", nargs=4, metavar=("INSTANCE", "PIN", "OTHER", "OTHER_PIN"),
                         help="move an input pin to the net of another pin")
+    parser.add_argument("--tie", nargs=3, metavar=("INSTANCE", "PIN", "NET"),
+                        help="move an input pin to a named net, such as a port")
     parser.add_argument("--inverter", default="INVx1_ASAP7_75t_R")
     arguments = parser.parse_args()
     with open(arguments.netlist) as netlist_file:
@@ -41,8 +43,15 @@ def main():
             raise SystemExit(f"plant_netlist_fault: {name}/{pin} is already on {net}")
         print(f"plant_netlist_fault: {name}/{pin} moves from {pins[pin]} to {net}", file=sys.stderr)
         pins[pin] = net
+    elif arguments.tie:
+        name, pin, net = arguments.tie
+        pins = pins_of(name, pin)
+        if net == pins[pin]:
+            raise SystemExit(f"plant_netlist_fault: {name}/{pin} is already on {net}")
+        print(f"plant_netlist_fault: {name}/{pin} moves from {pins[pin]} to {net}", file=sys.stderr)
+        pins[pin] = net
     else:
-        raise SystemExit("plant_netlist_fault: give --invert or --connect")
+        raise SystemExit("plant_netlist_fault: give --invert, --connect or --tie")
     sys.stdout.write(netlist.text())
 
 

@@ -535,7 +535,27 @@ def main():
     before, origin, read_before = evaluate(0)
     after, _, read_after = evaluate(1)
 
+    # Find the clock gate that a clock pin hangs on, through buffers
+    logic_by_name = {name: (kind, pins) for kind, name, pins in logic}
+
+    def clock_gate_of(net):
+        for _ in range(64):
+            driver = drivers.get(net)
+            if driver is None or driver[0] not in logic_by_name:
+                return None
+            kind, pins = logic_by_name[driver[0]]
+            if library[kind].gate:
+                return driver[0]
+            inputs = [pin for pin in library[kind].inputs if pin in pins]
+            if len(inputs) != 1:
+                return None
+            net = pins[inputs[0]]
+        return None
+
     # Capture each scan flop whose clock rises
+    # For each clock gate, count the flops that it holds at values other than
+    # those they would take, which show a gate that opens when it should not.
+    revealing = collections.Counter()
     captured = {}
     masked = collections.Counter()
     masked_modules = collections.Counter()
@@ -554,6 +574,10 @@ def main():
         elif clock_before == clock_after and clock_before != X:
             new = old
             held_count += 1
+            if following != X and following != old:
+                gate = clock_gate_of(pins["CLK"])
+                if gate is not None:
+                    revealing[gate] += 1
         else:
             new = old if following == old else X
             if new == X:
@@ -572,6 +596,12 @@ def main():
         captured[name] = new
     unknown = sum(1 for value in captured.values() if value == X)
     log(f"capture edge reaches {clocked_count} flops, {held_count} are held by their clock gates")
+    with open(f"{args.out}_gates.txt", "w") as stream:
+        for gate, count in sorted(revealing.items(), key=lambda item: (-item[1], item[0])):
+            stream.write(f"{gate} {count}\n")
+    if revealing:
+        gate, count = min(revealing.items(), key=lambda item: (-item[1], item[0]))
+        log(f"{len(revealing)} clock gates hold flops that an open gate would change, most {count} at {gate}")
     log(f"{unknown} flops masked: " + ", ".join(f"{count} fed by {label}" for label, count in sorted(masked.items())))
     log("masked by module: " + ", ".join(f"{module} {count}" for module, count in masked_modules.most_common()))
     with open(f"{args.out}_masked.txt", "w") as stream:
