@@ -83,17 +83,22 @@ scan-capture: $(CELL_MODELS)
 # The capture test on a bad netlist: a copy of NETLIST in which the test
 # enable of one clock gate is tied to test_mode. The gate then opens at the
 # capture edge with its enable low, so its flops must unload new values where
-# the good netlist holds them.
-CAPTURE_FAULT_GATE = u_config.u_gate_r5.u_cell
+# the good netlist holds them. The gate is the one that holds the most flops
+# at values other than their next ones in the good netlist's expected
+# capture (make scan-capture writes the list), so that the fault shows for
+# any layout.
+CAPTURE_GATES = $(CAPTURE_DIR)/pattern_gates.txt
 CAPTURE_FAULT_NETLIST = $(GATESIM_DIR)/capture_fault.v
 CAPTURE_FAULT_LOG = $(GATESIM_DIR)/capture_fault.log
 
 scan-capture-inject:
 	@test -f $(NETLIST) || { echo "gatesim: no netlist $(NETLIST), give NETLIST=..."; exit 1; }
+	@test -s $(CAPTURE_GATES) || { echo "inject: FAIL, no gate list $(CAPTURE_GATES), make scan-capture writes it"; exit 1; }
 	@mkdir -p $(GATESIM_DIR)
-	@sed '/\\$(subst .,\.,$(CAPTURE_FAULT_GATE)) /,/;/ s/\.SE([^)]*)/.SE(test_mode)/' $(NETLIST) > $(CAPTURE_FAULT_NETLIST)
-	@! cmp -s $(NETLIST) $(CAPTURE_FAULT_NETLIST) || { echo "inject: FAIL, no clock gate $(CAPTURE_FAULT_GATE)"; exit 1; }
-	@echo "inject: test enable of $(CAPTURE_FAULT_GATE) tied to test_mode in $(CAPTURE_FAULT_NETLIST)"
+	@gate=$$(head -n 1 $(CAPTURE_GATES) | cut -d' ' -f1); \
+	$(PYTHON) scripts/plant_netlist_fault.py $(NETLIST) --tie "$$gate" SE test_mode > $(CAPTURE_FAULT_NETLIST) \
+	  || { echo "inject: FAIL, cannot tie the test enable of $$gate"; exit 1; }; \
+	echo "inject: test enable of $$gate tied to test_mode in $(CAPTURE_FAULT_NETLIST)"
 	@if $(MAKE) --no-print-directory scan-capture NETLIST=$(CAPTURE_FAULT_NETLIST) CAPTURE_REFERENCE=$(NETLIST) CAPTURE_LOG=$(CAPTURE_FAULT_LOG) \
 	  > $(GATESIM_DIR)/capture_inject.log 2>&1; then echo "inject: FAIL, the fault was not caught"; exit 1; fi
 	@grep -q "^CAPTURE FAIL" $(CAPTURE_FAULT_LOG) && grep -q "capture: chain .* expected" $(CAPTURE_FAULT_LOG) \
