@@ -32,27 +32,27 @@ every side. The specification derives its size (section Sizes and margins).
      - 569.376, 128.250
      - 567.216 x 126.090
 
-Signals are routed on M2 to M7 inside the block, and M8 and M9 carry its
-power grid. The abstract blocks every routing layer over the whole die, so no
-chip wiring crosses the block and each pin is reached at the die edge. Every
-signal pin is a rectangle that touches the die boundary. On the south and
-north edges it is 0.024 um wide and 0.192 um deep on M5, and on the west edge
-0.192 um deep and 0.024 um tall on M4. The east edge has no pins. The
-outline and the pin shapes are those of the routed layout of run 21, the
-same as those of run 20.
+Signals are routed on M2 to M7 inside the block, and M8 and M9 carry its power
+grid. The abstract blocks every routing layer over the whole die, so no chip
+wiring crosses the block and each pin is reached at the die edge. Every signal
+pin is a rectangle that touches the die boundary. On the south and north edges
+it is 0.024 um wide and 0.192 um deep on M5, and on the west edge 0.192 um
+deep and 0.024 um tall on M4. The east edge has no pins. The outline and the
+pin shapes are those of the routed layout of run 22, the same as those of run
+21.
 
 Placement by unit
 -----------------
 
-The picture shows the routed layout of run 21. The standard cells are
-coloured by the unit that holds them, and the clock trunk and trees above
-the leaf buffers, with the clock muxes of ``u_clock``, are drawn in yellow. The 27
+The picture shows the routed layout of run 22. The standard cells are coloured
+by the unit that holds them, and the clock trunk and trees above the leaf
+buffers, with the clock muxes of ``u_clock``, are drawn in yellow. The 27
 macros are the hatched boxes, the payload pairs along the middle and the meta,
 calendar and context memories in the center column. ``make picture-units``
 draws it from the final DEF.
 
 .. image:: images/place_units.png
-   :alt: Routed layout of run 21 with the cells coloured by unit: u_input
+   :alt: Routed layout of run 22 with the cells coloured by unit: u_input
          along the south edge, u_deskew mostly east of the center column,
          u_scheduler, u_demux and u_config mostly west of it, and the clock
          tree spreading from the center of the core
@@ -60,8 +60,8 @@ draws it from the final DEF.
 Synthesis keeps the unit only in the names of registers, kept cells and
 macros. Each other cell takes the unit of most of its neighbours in the
 netlist, so a cell on the boundary between two units can be drawn in either
-colour. Of about 96,000 such cells on run 21, 202 have no neighbour with a
-unit and are left uncoloured.
+colour. Of 93,049 such cells on run 22, 233 have no neighbour with a unit
+and are left uncoloured.
 
 Pins
 ====
@@ -100,15 +100,15 @@ PCS and MAC slices should order their pins by lane in the same way.
 Pin orders
 ----------
 
-The tables below give the pins along each edge in order, with consecutive
-bits of one port in one row. Positions are pin centers, measured from the
-lower left corner of the die. The tables were written by
-``scripts/pin_table.py`` from the routed layout of run 19, and are the same as
-those of run 15, the first layout on the outline re-derived from the frozen
-netlist. The pin files of the views of run 20 and run 21 are identical to
-that of run 19. Pins are fixed by the floorplan and do not move in later
-stages, and ``make views`` writes the position of every pin of the final
-layout to ``fxs_top_pins.csv``.
+The tables below give the pins along each edge in order, with consecutive bits
+of one port in one row. Positions are pin centers, measured from the lower
+left corner of the die. The tables were written by ``scripts/pin_table.py``
+from the routed layout of run 19, and are the same as those of run 15, the
+first layout on the outline re-derived from the frozen netlist. The pin files
+of the views of run 20 and run 21 are identical to that of run 19, and the
+abstract of run 22 is identical to that of run 21. Pins are fixed by the
+floorplan and do not move in later stages, and ``make views`` writes the
+position of every pin of the final layout to ``fxs_top_pins.csv``.
 
 On the south edge each ``in_data`` row is one lane pair, blocks 2m and 2m+1,
 below its two macros. The control, clock and reset pins stand between pairs 4
@@ -477,21 +477,21 @@ Clocks
 other. Inside the block, two glitch-free muxes make ``core_clk`` from them,
 and one clock tree serves both rates.
 
-The block assumes that PLL A delivers a 50% duty cycle at the ``clk_hi``
-port. At 1.41 GHz half a period is only a few picoseconds longer than the
-minimum phase at ``core_clk`` (the specification, section Sizes and margins,
-gives the margin), and the block's muxes and tree use that margin. Any
-duty-cycle error at the port comes straight out of it, so an error in PLL A or
-in the route to the port must be reported back, and the phase check is then
-repeated with the real figure. ``clk_lo`` has a margin of over 120 ps.
+The block assumes that PLL A delivers a 50% duty cycle at the ``clk_hi`` port.
+At 1.41 GHz half a period is only a few picoseconds longer than the minimum
+phase at ``core_clk`` (the specification, section Sizes and margins, gives the
+margin), and the block's muxes and tree use that margin. Any duty-cycle error
+at the port comes straight out of it, so an error in PLL A or in the route to
+the port must be reported back, and the phase check is then repeated with the
+real figure. ``clk_lo`` has a margin of over 115 ps.
 
-On run 21 both phases of ``core_clk`` are 350 ps or more at every sink at
-SS, TT and FF in hi and lo, with a 50% duty cycle at the port. The shortest
-is the low phase in hi at TT, 350.31 ps in ``make clock-report`` (350.79 ps
-at SS, 350.34 ps at FF), so the margin left for a duty-cycle error is 0.3
-ps. At SS, core_clk itself and four stages of the clock trunk above the
-sinks read less than 350 ps of high phase, the lowest 347.84 ps (see Known
-limits and open items).
+On run 22 both phases of ``core_clk`` are 350 ps or more at every sink at SS,
+TT and FF in hi and lo, with a 50% duty cycle at the port. The shortest is the
+low phase in hi at SS and FF, 350.05 ps in ``make clock-report`` (350.10 ps at
+TT), so the margin left for a duty-cycle error is 0.05 ps. At SS, core_clk
+itself and four stages of the clock tree above the sinks read less than 350 ps
+of high phase, the lowest 348.01 ps in ``make stage-table`` (see Known limits
+and open items).
 
 Insertion delay
 ---------------
@@ -500,10 +500,10 @@ The specification limits the insertion delay and skew of the tree in both
 rates (section Clock muxes), so that the PCS and MAC slices can match this
 block's insertion. The port budgets below rely on that match. The table gives
 the rising-edge arrival at the 28,638 clock sinks of ``core_clk`` (28,607
-register and 31 macro clock pins on run 21), counted from the clock port through both
-muxes and the tree. The earliest arrival carries the 5% early derate, and the
-latest and the mean carry the 5% late derate. Skew is the larger spread of the
-late and of the early arrivals.
+register and 31 macro clock pins on run 22), counted from the clock port
+through both muxes and the tree. The earliest arrival carries the 5% early
+derate, and the latest and the mean carry the 5% late derate. Skew is the
+larger spread of the late and of the early arrivals.
 
 .. list-table::
    :header-rows: 1
@@ -517,48 +517,48 @@ late and of the early arrivals.
      - Skew (ps)
    * - hi
      - SS
-     - 317.3
-     - 420.9
-     - 442.4
-     - 49.3
+     - 317.7
+     - 423.9
+     - 443.9
+     - 42.7
    * - hi
      - TT
-     - 249.1
-     - 327.2
-     - 348.6
-     - 41.7
+     - 250.7
+     - 335.3
+     - 349.6
+     - 35.0
    * - hi
      - FF
-     - 211.7
-     - 277.0
-     - 298.9
-     - 37.9
+     - 215.1
+     - 288.8
+     - 304.1
+     - 36.3
    * - lo
      - SS
-     - 314.9
-     - 419.7
-     - 441.2
-     - 49.3
+     - 314.1
+     - 421.1
+     - 441.1
+     - 42.7
    * - lo
      - TT
-     - 247.0
-     - 326.0
+     - 247.9
+     - 333.1
      - 347.4
-     - 41.7
+     - 35.0
    * - lo
      - FF
-     - 209.7
-     - 275.6
-     - 297.6
-     - 37.9
+     - 212.5
+     - 286.7
+     - 302.0
+     - 36.3
 
-The figures are those of ``make clock-report`` on run 21, which reads the
+The figures are those of ``make clock-report`` on run 22, which reads the
 parasitics of the final layout at every corner. The mean is taken from the
 same report's arrival at each sink. The two rates share the tree after the
-rate mux and differ only in its input, so their figures differ by less
-than 3 ps. The macro clock pins load the tree with the capacitance of the
-typical-only memory views. Shift mode is not measured by the clock report.
-Its clock joins the same tree at the test mux.
+rate mux and differ only in its input, so their figures differ by less than 4
+ps. The macro clock pins load the tree with the capacitance of the
+typical-only memory views. Shift mode is not measured by the clock report. Its
+clock joins the same tree at the test mux.
 
 Resets
 ======
@@ -784,8 +784,9 @@ both inputs of a mux.
 The chains are stitched by location after placement, so their lengths and
 polarity belong to one layout and must be read from its netlist. Each link
 joins the inverted output of one flop to the scan input of the next, so a
-chain of odd length inverts. On run 21 ``make targets`` traced these chains
-in the final DEF, the same as on run 20 (*Size and scan chains of run 20*):
+chain of odd length inverts. On run 22 ``make targets`` and the scan shift
+simulation trace these chains in the final layout, the same lengths as on run
+20 (*Size and scan chains of run 20*):
 
 .. list-table::
    :header-rows: 1
@@ -801,10 +802,12 @@ in the final DEF, the same as on run 20 (*Size and scan chains of run 20*):
      - 937
      - inverting
 
-Together they hold all 28,603 scan flops of the netlist. The scan shift
-simulation of the final netlist (``make scan-final``) found the same chains
-on run 21 (30 chains, longest 954 flops, no fault), and its capture test
-compared 27,419 bits with no fault, in the release run of release 1.2.
+Together they hold all 28,603 scan flops of that netlist. On run 22 the scan
+shift simulation of the final netlist (``make scan-final``) finds the same
+chains, chain 29 with 937 flops and inverting and the others with 954, and no
+fault, and its capture test compares 27,921 bits with no fault. The capture
+test's planted fault, the test enable of ``clkgate_copy_127`` tied to
+``test_mode``, is caught with 68 mismatches.
 
 Run a scan test in this order:
 
@@ -831,12 +834,12 @@ Because ``scan_en`` is free there, one analysis covers the capture paths of
 the core, the shift paths along the chains and ``scan_en`` into every scan
 flop and clock gate. ``scan_en`` must therefore change only between 20 ps and
 2.0 ns after a rising edge of ``scan_clk``, counted from the mean arrival of
-that edge at the registers, as the other scan inputs do (see Port budgets).
-On the layout of run 21 the capture mode meets setup and hold at SS, TT and
-FF in the sign-off command's slack group (*Sign-off of run 21*). The worst
-setup slack is 359.5 ps at SS, from ``scan_en`` into a flop of the deskew
-queues (``u_deskew.gen_queue[12]``), and the worst hold slack is 7.4 ps at
-FF, into the write data of a deskew memory (``u_deskew.u_bank0_pair5``).
+that edge at the registers, as the other scan inputs do (see Port budgets). On
+the layout of run 22 the capture mode meets setup and hold at SS, TT and FF in
+the sign-off command's slack group. The worst setup slack is 372.3 ps at SS,
+from ``scan_en`` into a clock gate of the trunk's gate copies
+(``clkgate_copy_108``), and the worst hold slack is 10.6 ps at FF, into the
+write data of a deskew memory (``u_deskew.u_bank1_pair3``).
 
 Power and IR drop
 =================
@@ -844,7 +847,7 @@ Power and IR drop
 The supply pins of the block are the M9 straps of its grid, each 1.6 um wide
 and running from y = 2.151 um to y = 128.259 um. The abstract blocks M9 over
 the whole die, so your grid reaches the straps from the layer above through
-V9. The positions are those of run 21, unchanged since run 17.
+V9. The positions are those of run 22, unchanged since run 17.
 
 .. list-table::
    :header-rows: 1
@@ -933,7 +936,7 @@ as follows:
 
 That gives 42 sites and 210 source points on each rail.
 
-.. list-table:: Feed sites of run 21, 14 per row on each rail
+.. list-table:: Feed sites of run 22, 14 per row on each rail
    :header-rows: 1
    :widths: 10 45 45
 
@@ -949,14 +952,13 @@ That gives 42 sites and 210 source points on each rail.
        394.96, 438.16, 481.36, 524.56, 556.96
      - 25.205, 65.205, 105.205
 
-On run 21 the sign-off command's ir check, fed at exactly these points,
-gives a worst drop of 2.63% (18.4 mV) on VDD at ``u_context.u_ctx_ram3`` and
-2.59% (18.1 mV) on VSS at ``u_context.u_ctx_ram1``, in the whole sign-off
-run of *Sign-off of run 21* (its ``ir/VDD.log`` and ``ir/VSS.log``). Run 20
-gave 2.62% and 2.59%.
-The figures rest on the locked macro powers and the typical-only memory
-views, so they are estimates. The run record *Static IR drop of the power
-grid* gives the maps of the same grid on earlier layouts.
+On run 21 the sign-off command's ir check, fed at exactly these points, gives
+a worst drop of 2.63% (18.4 mV) on VDD at ``u_context.u_ctx_ram3`` and 2.59%
+(18.1 mV) on VSS at ``u_context.u_ctx_ram1``, in the whole sign-off run of
+*Sign-off of run 21* (its ``ir/VDD.log`` and ``ir/VSS.log``). The ir check has
+not been run on run 22. The figures rest on the locked macro powers and the
+typical-only memory views, so they are estimates. The run record *Static IR
+drop of the power grid* gives the maps of the same grid on earlier layouts.
 
 Because VDD and VSS are fed in the same rows, a grid whose straps above M9
 run along the strip cannot land both rails at these sites on one layer. Such
@@ -989,8 +991,8 @@ the typical-only memory models, so each is an estimate.
    * - hi
      - Workload run, sixteen instances at full rate, with every memory
        accessed every cycle at the locked macro powers
-     - 340.3 mW, of which 235.7 mW in the memories
-     - Sign-off power check, run 21
+     - 338.1 mW, of which 235.7 mW in the memories
+     - Sign-off power check, run 22
    * - hi
      - Linecard load, twelve instances at line rate
      - 322.7 mW with the locked macro powers
@@ -1004,8 +1006,9 @@ the typical-only memory models, so each is an estimate.
      - not measured
      -
 
-On the linecard load of run 21 lo saves 69.4 mW (21.5%) against hi, most of
-it in the memories (*Power in hi and lo*).
+On the linecard load of run 21 lo saves 69.4 mW (21.5%) against hi, most of it
+in the memories (*Power in hi and lo*). The linecard load has not been
+measured on run 22.
 
 What the chip provides
 ======================
@@ -1041,13 +1044,12 @@ The constraints and the analysis above assume the following of the chip.
 Hand-off views
 ==============
 
-``make views`` writes the views from the final layout to
-``build/fxs/views/`` and then checks them with ``scripts/check_views.py``.
-The check fails when a view is missing or empty, names a cell other than
-``fxs_top``, or has ports or directions other than those of the netlist, and
-when a faster corner's model has no less insertion than the SS one. The views
-of run 21 were written from its final layout, and their check passed on all
-28 items.
+``make views`` writes the views from the final layout to ``build/fxs/views/``
+and then checks them with ``scripts/check_views.py``. The check fails when a
+view is missing or empty, names a cell other than ``fxs_top``, or has ports or
+directions other than those of the netlist, and when a faster corner's model
+has no less insertion than the SS one. The views of run 22 were written from
+its final layout, and the check passed on all 28 items.
 
 .. list-table::
    :header-rows: 1
@@ -1086,7 +1088,7 @@ gives the same file, and the check compares them byte for byte. The GDS,
 netlists and SPEF files are not committed. ``make views`` rebuilds them from
 the final layout.
 
-.. list-table:: Views of run 21
+.. list-table:: Views of run 22
    :header-rows: 1
    :widths: 40 20 40
 
@@ -1100,19 +1102,19 @@ the final layout.
      - 1.6 to 1.7 MB each
      - yes
    * - ``fxs_top_MODE_CORNER.lib`` (12 files)
-     - 7.5 to 7.8 MB each
+     - 7.5 to 7.9 MB each
      - no, compressed instead
    * - ``sdc/fxs_MODE.sdc`` (4 files)
      - 5 kB each
      - yes
    * - ``fxs_top.gds``
-     - 172 MB
+     - 168 MB
      - no
    * - ``fxs_top.v``, ``fxs_top_pg.v``
-     - 23 MB, 30 MB
+     - 22 MB, 30 MB
      - no
    * - ``fxs_top_CORNER.spef`` (3 files)
-     - 187 MB each
+     - 174 MB each
      - no
 
 Each timing model is written in a session of its own, with one corner
@@ -1144,20 +1146,18 @@ times the sinks in the same session, at every point of the tables' slew index,
 and writes those figures over the writer's. The session fails when a register
 outside the clock unit lies off the tree.
 
-The next table gives the rising-edge arcs of run 21's models at the slew
-point nearest the slew of the clock port with the constraints' input driver.
-On run 21 the stage table of ``make stage-table`` reads that slew as 17.1 ps
-at ``clk_lo`` and 19.9 ps at ``clk_hi`` at SS, and 8.2 and 10.2 ps at FF.
-The larger port buffer of ``clk_hi`` (BUFx12f in place of BUFx6f) raised its
-slew from 16.9 ps at SS on run 20. ``scan_clk`` was last measured by ``make
-check-liberty`` on run 20, at 15.7 to 16.7 ps at SS and 7.7 to 7.9 ps at FF,
-and its port buffer and wire load are nearly unchanged on run 21. The points
-are therefore 20 ps and 10 ps. The insertion table (see Insertion delay)
-keeps its derated figures and the driver's own slew, so its earliest arrival
-lies about 5% below the minimum arc and its latest about 5% above the
-maximum arc.
+The next table gives the rising-edge arcs of run 22's models at the slew point
+nearest the slew of the clock port with the constraints' input driver. On run
+22 the stage table of ``make stage-table`` reads that slew as 16.7 ps at
+``clk_lo`` and 19.5 ps at ``clk_hi`` at SS, and 7.9 and 10.0 ps at FF.
+``clk_hi`` has the larger slew because its port buffer is a BUFx12f, against a
+BUFx6f at ``clk_lo``. ``make check-liberty`` reads the slew of ``scan_clk`` as
+15.7 to 16.7 ps at SS and 7.7 to 7.9 ps at FF. The points are therefore 20 ps
+and 10 ps. The insertion table (see Insertion delay) keeps its derated figures
+and the driver's own slew, so its earliest arrival lies about 5% below the
+minimum arc and its latest about 5% above the maximum arc.
 
-.. list-table:: Clock tree arcs of run 21, rising edge
+.. list-table:: Clock tree arcs of run 22, rising edge
    :header-rows: 1
    :widths: 10 10 10 17 17 18 18
 
@@ -1171,75 +1171,75 @@ maximum arc.
    * - hi
      - SS
      - 20
-     - 330.1
-     - 416.1
-     - 317.3
-     - 442.4
+     - 330.8
+     - 417.8
+     - 317.7
+     - 443.9
    * - hi
      - FF
      - 10
-     - 220.6
-     - 282.0
-     - 211.7
-     - 298.9
+     - 224.3
+     - 287.0
+     - 215.1
+     - 304.1
    * - lo
      - SS
      - 20
-     - 329.8
-     - 417.8
-     - 314.9
-     - 441.2
+     - 329.5
+     - 418.2
+     - 314.1
+     - 441.1
    * - lo
      - FF
      - 10
-     - 219.7
-     - 282.1
-     - 209.7
-     - 297.6
+     - 222.9
+     - 286.6
+     - 212.5
+     - 302.0
    * - shift
      - SS
      - 20
-     - 291.2
-     - 372.3
+     - 293.1
+     - 374.1
      - not measured
      - not measured
    * - shift
      - FF
      - 10
-     - 196.1
-     - 254.8
+     - 198.6
+     - 258.0
      - not measured
      - not measured
    * - capture
      - SS
      - 20
-     - 291.2
-     - 372.3
+     - 293.1
+     - 374.1
      - not measured
      - not measured
    * - capture
      - FF
      - 10
-     - 196.1
-     - 254.8
+     - 198.6
+     - 258.0
      - not measured
      - not measured
 
-The gap between the two arcs, 86 ps in hi at SS, is not the skew of the
-tree. The minimum arc comes from the early analysis and the maximum from the
-late one, and the router's timer places one sink far apart in the two: the
-earliest sink in hi at SS arrives at 317.3 ps early and 393.5 ps late in the
-clock report, with its derates. Skew within one analysis is given in the
-insertion table.
+The gap between the two arcs, 87 ps in hi at SS, is not the skew of the tree.
+The minimum arc comes from the early analysis and the maximum from the late
+one, and the router's timer places one sink far apart in the two: the earliest
+sink in hi at SS arrives at 317.7 ps early and 401.2 ps late in the clock
+report, with its derates. Skew within one analysis is given in the insertion
+table.
 
 The clock unit's own flops take their clock straight from the ports, or from
 the rate mux for the near side of the test mux, and lie off the tree. Their
 rising arrivals at a 20 ps port slew are given below, from the logs of
-``make views`` on run 21. They are the synchronizers and running flags of
-the muxes and the reset synchronizers of each port clock. No port is timed
-against them, so your clock balancing can leave them out.
+``make views`` on run 22. They are the synchronizers and running flags of the
+muxes and the reset synchronizers of each port clock. No port is timed against
+them, so your clock balancing can leave them out.
 
-.. list-table:: Clock arrival at the clock unit's flops off the tree, run 21
+.. list-table:: Clock arrival at the clock unit's flops off the tree, run 22
    :header-rows: 1
    :widths: 34 18 16 16 16
 
@@ -1250,44 +1250,44 @@ against them, so your clock balancing can leave them out.
      - FF (ps)
    * - ``u_clock.u_rate_mux``, ``clk_hi`` side
      - ``clk_hi``
-     - 18.4 to 19.9
-     - 14.8 to 15.9
-     - 12.7 to 13.6
+     - 18.7 to 20.3
+     - 15.2 to 16.5
+     - 13.1 to 14.2
    * - ``u_clock.u_rate_mux``, ``clk_lo`` side
      - ``clk_lo``
-     - 20.3 to 23.0
-     - 16.0 to 18.1
-     - 13.3 to 15.1
+     - 20.3 to 23.2
+     - 16.1 to 18.3
+     - 13.6 to 15.4
    * - ``u_clock.u_rst_hi.u_sync``
      - ``clk_hi``
-     - 18.3 to 19.6
-     - 14.7 to 15.7
-     - 12.6 to 13.4
+     - 18.2 to 19.9
+     - 14.7 to 16.0
+     - 12.5 to 13.7
    * - ``u_clock.u_rst_lo.u_sync``
      - ``clk_lo``
-     - 20.1 to 22.9
-     - 15.8 to 18.0
-     - 13.1 to 15.0
+     - 19.8 to 22.4
+     - 15.6 to 17.5
+     - 13.0 to 14.5
    * - ``u_clock.u_rst_scan.u_sync``
      - ``scan_clk``
-     - 23.9 to 26.4
-     - 17.9 to 19.7
-     - 14.2 to 15.9
+     - 24.2 to 26.6
+     - 18.0 to 19.9
+     - 14.3 to 15.9
    * - ``u_clock.u_test_mux``, rate side
      - ``clk_hi`` in hi, shift and capture
-     - 58.9 to 66.5
-     - 44.0 to 49.6
-     - 35.6 to 40.1
+     - 58.2 to 66.5
+     - 44.5 to 50.7
+     - 36.8 to 41.9
    * - ``u_clock.u_test_mux``, rate side
      - ``clk_lo`` in lo
-     - 58.6 to 68.2
-     - 43.4 to 50.3
-     - 34.7 to 40.2
+     - 56.9 to 67.0
+     - 43.2 to 50.7
+     - 35.5 to 41.5
    * - ``u_clock.u_test_mux``, ``scan_clk`` side
      - ``scan_clk``
-     - 23.4 to 25.4
-     - 17.4 to 18.7
-     - 13.7 to 14.8
+     - 23.7 to 26.5
+     - 17.5 to 19.8
+     - 13.8 to 15.8
 
 The two reset synchronizers on core_clk (``u_clock.u_rst_core`` and
 ``u_clock.u_rst_output``) lie behind the test mux and count as core_clk
@@ -1297,16 +1297,15 @@ Pins without timing arcs
 ------------------------
 
 ``rate_sel`` and ``test_mode`` have no timing arc in any model. Every mode
-holds them by case analysis, and the clock muxes synchronize them, so you
-must keep them steady in use as Rate switching describes. ``scan_en`` is
-held by case analysis too in hi and lo (at 0) and in shift (at 1), so those
-models give it no arc either. The capture mode leaves it free as an input on
+holds them by case analysis, and the clock muxes synchronize them, so you must
+keep them steady in use as Rate switching describes. ``scan_en`` is held by
+case analysis too in hi and lo (at 0) and in shift (at 1), so those models
+give it no arc either. The capture mode leaves it free as an input on
 ``scan_clk``, so the capture models give it setup and hold arcs against
-``scan_clk``. On run 21 its setup constraint at SS is 2.10 ns (rising) and
-2.16 ns (falling), 0.13 to 0.14 ns more than on run 20, where a clock gate
-of the trunk's gate copies set it. The worst capture path of the sign-off
-run now runs from ``scan_en`` into a flop of the deskew queues (see Scan
-test).
+``scan_clk``. On run 22 its setup constraint at SS is 2.10 ns (rising) and
+2.13 ns (falling), set by a clock gate of the trunk's gate copies
+(``clkgate_copy_108``), the same gate that ends the worst capture path of the
+sign-off run (see Scan test).
 
 Model check
 -----------
@@ -1331,10 +1330,10 @@ without ``scan_en`` arcs. ``tests/test_check_liberty.py`` shows it failing on
 sixteen damaged inputs, among them a model whose minimum tree arc is a
 synchronizer's arrival.
 
-``make check-liberty`` ran on the models of run 21 in the release run of
-release 1.2, built in that checkout from the same layout.
+``make check-liberty`` ran on the models of run 22, written from its final
+layout.
 
-.. list-table:: Timing models against the block's timing, run 21
+.. list-table:: Timing models against the block's timing, run 22
    :header-rows: 1
    :widths: 30 20 50
 
@@ -1343,20 +1342,20 @@ release 1.2, built in that checkout from the same layout.
      - Largest difference
    * - hi and lo at SS
      - 52 each
-     - 0.76 ps (late clock-to-output of ``out_data[158]``, rising, hi)
+     - 0.77 ps (late clock-to-output of ``out_data[158]``, falling, hi)
    * - hi and lo at FF
      - 52 each
-     - 0.63 ps (late clock-to-output of ``out_client[0]``, falling, lo)
+     - 0.65 ps (late clock-to-output of ``out_data[158]``, falling, lo)
    * - shift at SS and FF
      - 52 each
-     - 0.58 ps (late clock-to-output of ``out_data[755]`` at FF)
+     - 0.61 ps (setup of ``in_cfg`` at FF, both edges)
    * - capture at SS and FF
      - 56 each
-     - 0.58 ps (late clock-to-output of ``out_data[755]`` at FF)
+     - 0.61 ps (setup of ``in_cfg`` at FF, both edges)
 
-On run 21 the tree arcs agreed within 0.01 ps in every model, and the
-capture models' four ``scan_en`` arcs within 0.04 ps. ``make check-liberty``
-passed on all eight models of run 21.
+On run 22 the tree arcs agreed within 0.01 ps in every model, and the capture
+models' four ``scan_en`` arcs within 0.04 ps. ``make check-liberty`` passed on
+all eight models of run 22.
 
 The platform's extraction rules hold a single model, so the three SPEF files
 carry the same resistance and capacitance, and the corners differ only in
@@ -1376,26 +1375,26 @@ constraints and the final layout, and its first line names both.
 The port budgets count from the mean clock arrival at the block's registers
 (see Port budgets). In the hand-off files that reference is the clock pin of
 one register, given with ``-reference_pin``, whose arrival lies nearest the
-mean of all registers of the mode's clock at every corner. The pin is found
-on the final layout with the parasitics of SS, TT and FF loaded together, by
-the same procedure that places the port delays in the project's own
-constraints. The minimum delays count from the early arrival at that pin and
-the maximum delays from the late one, as in those constraints. The files
-also set the clocks as propagated, because the reference has no meaning on
-an ideal clock. On run 21 the reference in hi and lo is
-``u_input.g_lane[10].r1_block[48]$_DFF_P_/CLK``, in shift
-``u_deskew.gen_queue[8].u_queue.entry[23][0]$_DFFE_PP_/CLK`` and in
-capture ``u_input.g_lane[10].r1_block[39]$_DFF_P_/CLK``.
+mean of all registers of the mode's clock at every corner. The pin is found on
+the final layout with the parasitics of SS, TT and FF loaded together, by the
+same procedure that places the port delays in the project's own constraints.
+The minimum delays count from the early arrival at that pin and the maximum
+delays from the late one, as in those constraints. The files also set the
+clocks as propagated, because the reference has no meaning on an ideal clock.
+On run 22 the reference in hi and lo is
+``u_input.g_lane[16].r1_block[25]$_DFF_P_/CLK``, in shift
+``u_deskew.gen_queue[5].u_queue.entry[7][1]$_DFFE_PP_/CLK`` and in capture
+``u_input.g_lane[16].r1_block[16]$_DFF_P_/CLK``.
 
 The table gives the arrival of the mode's clock at the reference pin on run
-21, from the sessions of ``make views`` (``logs/reference_MODE.log``), with
+22, from the sessions of ``make views`` (``logs/reference_MODE.log``), with
 the same derates as the insertion table. The mean is that of the insertion
 table (see Insertion delay), which carries the late derate. The late arrival
-at the reference lies within 0.4 ps of the mean, and the midpoint of its
-early and late arrivals within 0.44 ps of the mean midpoint of all
-registers. Shift and capture have no row in the insertion table.
+at the reference lies 1.3 to 2.3 ps after the mean, and the midpoint of its
+early and late arrivals within 0.12 ps of the mean midpoint of all registers.
+Shift and capture have no row in the insertion table.
 
-.. list-table:: Reference pin of the port delays, run 21
+.. list-table:: Reference pin of the port delays, run 22
    :header-rows: 1
    :widths: 10 12 18 18 24 18
 
@@ -1407,82 +1406,83 @@ registers. Shift and capture have no row in the insertion table.
      - Late minus mean (ps)
    * - hi
      - SS
-     - 337.2
-     - 420.6
-     - 420.9
-     - -0.3
+     - 335.2
+     - 425.7
+     - 423.9
+     - +1.8
    * - hi
      - TT
-     - 263.7
-     - 326.8
-     - 327.2
-     - -0.3
+     - 267.0
+     - 336.8
+     - 335.3
+     - +1.6
    * - hi
      - FF
-     - 224.3
-     - 276.8
-     - 277.0
-     - -0.2
-   * - lo
-     - SS
-     - 336.1
-     - 419.8
-     - 419.7
-     - +0.1
-   * - lo
-     - TT
-     - 262.6
-     - 325.9
-     - 326.0
-     - -0.1
-   * - lo
-     - FF
-     - 223.1
-     - 275.7
-     - 275.6
-     - 0.0
-   * - shift
-     - SS
-     - 298.6
-     - 371.1
-     - not measured
-     -
-   * - shift
-     - TT
-     - 233.7
+     - 230.9
+     - 290.1
      - 288.8
+     - +1.3
+   * - lo
+     - SS
+     - 332.8
+     - 423.4
+     - 421.1
+     - +2.3
+   * - lo
+     - TT
+     - 264.9
+     - 334.9
+     - 333.1
+     - +1.8
+   * - lo
+     - FF
+     - 228.9
+     - 288.2
+     - 286.7
+     - +1.5
+   * - shift
+     - SS
+     - 300.3
+     - 375.8
+     - not measured
+     -
+   * - shift
+     - TT
+     - 239.8
+     - 298.3
      - not measured
      -
    * - shift
      - FF
-     - 199.1
-     - 244.8
+     - 207.9
+     - 257.6
      - not measured
      -
    * - capture
      - SS
-     - 299.7
-     - 371.8
+     - 298.8
+     - 377.2
      - not measured
      -
    * - capture
      - TT
-     - 235.3
-     - 290.4
+     - 238.2
+     - 299.2
      - not measured
      -
    * - capture
      - FF
-     - 200.8
-     - 246.8
+     - 206.2
+     - 258.2
      - not measured
      -
 
-The sign-off command times the project's own constraints one corner at a
-time, and so takes at each corner the register nearest that corner's mean.
-Those registers differ from the one above by up to 2.4 ps in early arrival
-and 3.1 ps in late arrival in hi and lo, measured in the clock report of run
-21. Your timer's own extraction will move the arrivals by a similar amount.
+The sign-off command times the project's own constraints one corner at a time,
+and so takes at each corner the register nearest that corner's mean. On run 21
+those registers differed from that run's reference by up to 2.4 ps in early
+arrival and 3.1 ps in late arrival in hi and lo, measured in its clock report.
+This has not been measured on run 22. Your timer's own extraction will move
+the arrivals by a similar amount.
 
 ``make check-sdc`` reads each hand-off file as you would. A fresh session of
 OpenSTA's ``sta`` loads only the netlist of the views, the SS Liberty of the
@@ -1497,7 +1497,7 @@ ports with delays. ``make views`` runs it. ``tests/test_check_sdc.py``
 sources a missing file, and shows the writer refusing seven mode files that
 it can't resolve, among them one with a procedure and one with a condition.
 
-.. list-table:: Hand-off constraints read alone, run 21
+.. list-table:: Hand-off constraints read alone, run 22
    :header-rows: 1
    :widths: 14 30 28 28
 
@@ -1529,13 +1529,15 @@ constraints are read.
 Known limits and open items
 ===========================
 
-Run 21 is the layout of release 1.2. Its whole sign-off run ends in
-SIGNOFF PASS (*Sign-off of run 21*), and the slack group passes in all four
-modes (worst setup +38.7 ps in hi at SS, worst hold +7.4 ps at FF, both at
-SRAM pins and so estimates). The sign-off command does not judge the
-project's own clock targets, and the two items below are open on run 21.
-They are the only rows of ``signoff/pending``, each under the key given,
-with its figure.
+Run 22 is the layout of release 1.3. Its sign-off run of the groups bench,
+size, placement, structure, routing, slack and power passes in every group,
+and the slack group passes in all four modes (worst setup +20.9 ps in hi at
+SS, at an SRAM pin and so an estimate, worst hold +10.4 ps in lo at FF, from
+``in_tag[2]`` into its input register). The other groups of the sign-off
+command have not been run on run 22. The sign-off command does not judge the
+project's own clock targets, and the two items below are open on run 22. They
+are the only rows of ``signoff/pending``, each under the key given, with its
+figure.
 
 .. list-table::
    :header-rows: 1
@@ -1547,39 +1549,37 @@ with its figure.
      - Source
    * - ``core_clk_phase``
      - Both phases met at every sink at every corner in hi and lo: least
-       low phase 350.79 ps at SS, 350.31 ps at TT and 350.34 ps at FF in hi.
+       low phase 350.05 ps at SS, 350.10 ps at TT and 350.05 ps at FF in hi.
        Not met at SS at five nodes of core_clk's polarity above them:
-       core_clk 349.47 ps of high phase, the trunk's first pair 347.84 and
-       348.01 ps, one third-level node 349.67 ps and one tap 349.98 ps.
+       core_clk 349.39 ps of high phase, the trunk's first pair 348.01 and
+       348.13 ps, one tap 349.84 ps and one leaf buffer 349.93 ps.
      - 350 ps
-     - ``make clock-report`` and ``make stage-table``, run 21 (*Clock
-       distribution rounds of release 1.2*).
+     - ``make clock-report`` and ``make stage-table``, run 22.
    * - ``switch_sdf``
-     - The switching simulation with routed delays probes the same trunk
-       stages and fails on them at SS; every sink probe meets both phases.
+     - On run 21 the switching simulation with routed delays fails at SS
+       at core_clk and the trunk's first pair, and every sink probe meets
+       both phases. It has not been run on run 22.
      - 350 ps
      - ``make switch-sdf``, run 21 (*Clock switching with layout delays*).
 
-Both items are the same miss above the registers. From the trunk's first
-pair to the sink with the longest high phase the phase stack spans about 11
-ps at SS, against a window of 9.2 ps, and the clock cell sizes are chosen
-so that every register keeps at least 0.3 ps inside it. No register sees a
-phase under 350 ps with a 50% duty cycle at ``clk_hi``, but only 0.3 ps is
-left for a duty-cycle error of PLL A. Skew and insertion meet their limits
-at every corner in both rates on run 21, so the PCS and MAC slices can be
-balanced to the insertion table above.
+Both items are the same miss above the registers. From the trunk's first pair
+to the sink with the longest high phase the phase stack spans about 11 ps at
+SS, against a window of 9.2 ps, and the clock cell sizes and clock gates are
+chosen so that every register keeps at least 0.05 ps inside it. No register
+sees a phase under 350 ps with a 50% duty cycle at ``clk_hi``, but only 0.05
+ps is left for a duty-cycle error of PLL A. Skew and insertion meet their
+limits at every corner in both rates on run 22, so the PCS and MAC slices can
+be balanced to the insertion table above.
 
 The project's own equivalence proof of the final netlist against the RTL
-(``make equiv``) first merges the clock gate copies of the trunk back into
-the gates of their registers, because the equivalence checker finds no
-relation between the registers while the copies stand, and proves the
-merged netlist equal to the final one register by register. On run 21 it
-then proves the merged netlist equal to the RTL, 65 s in all (*Tools*,
-Equivalence). The sign-off command's equivalence of the final against the
-synthesized netlist and its comparison of the final netlist with the RTL
-both pass on run 21 too. The
-latter proves all but 24 of 90,896 compare points and holds those 24 to
-20,000 random cycles.
+(``make equiv``) first merges the clock gate copies of the trunk back into the
+gates of their registers, because the equivalence checker finds no relation
+between the registers while the copies stand, and proves the merged netlist
+equal to the final one register by register. Where the timing repair has
+cloned or rebuilt the logic in front of an enable, the merge compares the two
+enables over the nets a few cells back. On run 22 it merges 141 copies, two of
+them by that comparison, and proves the merged netlist equal to the final one
+and to the RTL, 75 s in all (*Tools*, Equivalence).
 
 The block has these further limits:
 

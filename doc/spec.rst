@@ -1036,18 +1036,19 @@ Sizes and margins
      - The high phase may end anywhere from 350 to 359.2 ps at every node
        of core_clk's polarity, and the stack from the port to each sink
        must stay inside that window at every corner. On the release layout
-       (run 21, stage table at SS / TT / FF in hi) the mux chain takes
-       -5.0 / -3.0 / -2.7 ps, putting core_clk at 349.5 / 351.5 / 351.8 ps.
-       The trunk's first inverter pair takes -1.6 to -0.8 ps, the second
-       -0.1 to +2.8 ps and the third, with the balancing pairs, -0.4 to +3.4
-       ps, and the trees below the taps lengthen the high phase by -0.3 to
-       +7.4 ps. The sizes of the mux cells, the trunk inverters and the tree
-       cells on the extreme paths are searched together on the routed layout
-       (``make clock-sizes``) with every sink held 0.3 ps inside the window,
-       which leaves the trunk's first pair as the shortest node at SS. The
-       run record *Clock distribution rounds of release 1.2* gives each
-       part's figures.
-     - 9.2 ps window, sinks 0.3 ps inside
+       (run 22, stage table at SS / TT / FF in hi) the mux chain takes
+       -8.5 / -5.8 / -4.4 ps from the port's 354.5 ps, putting core_clk at
+       349.4 / 350.7 / 350.8 ps, and the trunk and the trees below the taps
+       lengthen the high phase again by up to about 10 ps. The sizes of the
+       mux cells, the trunk inverters and the tree cells on the extreme paths
+       are searched together on the routed layout (``make clock-sizes``),
+       and the clock gates on those paths are then swapped within their
+       outline on the final layout (``make clock-eco``) so that every sink
+       stays inside the window, by 0.05 ps. This leaves the trunk's first
+       pair as the shortest node at SS. The run records *Clock distribution
+       rounds of release 1.2* and *Sign-off of run 22* give each part's
+       figures.
+     - 9.2 ps window, sinks 0.05 ps inside
    * - Port delays
      - Input 40% and output 45% of the period, counted from the mean clock
        arrival at the port registers. At HI an output register then has
