@@ -952,11 +952,10 @@ That gives 42 sites and 210 source points on each rail.
        394.96, 438.16, 481.36, 524.56, 556.96
      - 25.205, 65.205, 105.205
 
-On run 21 the sign-off command's ir check, fed at exactly these points, gives
-a worst drop of 2.63% (18.4 mV) on VDD at ``u_context.u_ctx_ram3`` and 2.59%
+On run 22 the sign-off command's ir check, fed at exactly these points, gives
+a worst drop of 2.60% (18.2 mV) on VDD at ``u_context.u_ctx_ram3`` and 2.59%
 (18.1 mV) on VSS at ``u_context.u_ctx_ram1``, in the whole sign-off run of
-*Sign-off of run 21* (its ``ir/VDD.log`` and ``ir/VSS.log``). The ir check has
-not been run on run 22. The figures rest on the locked macro powers and the
+*Sign-off of run 22* (its ``ir/VDD.log`` and ``ir/VSS.log``). The figures rest on the locked macro powers and the
 typical-only memory views, so they are estimates. The run record *Static IR
 drop of the power grid* gives the maps of the same grid on earlier layouts.
 
@@ -1529,13 +1528,12 @@ constraints are read.
 Known limits and open items
 ===========================
 
-Run 22 is the layout of release 1.3. Its sign-off run of the groups bench,
-size, placement, structure, routing, slack and power passes in every group,
-and the slack group passes in all four modes (worst setup +20.9 ps in hi at
-SS, at an SRAM pin and so an estimate, worst hold +10.4 ps in lo at FF, from
-``in_tag[2]`` into its input register). The other groups of the sign-off
-command have not been run on run 22. The sign-off command does not judge the
-project's own clock targets, and the two items below are open on run 22. They
+Run 22 is the layout of release 1.3. Its whole sign-off run with the release
+bars ends in SIGNOFF PASS (*Sign-off of run 22*), and the slack group passes
+in all four modes (worst setup +20.9 ps in hi at SS, at an SRAM pin and so an
+estimate, worst hold +10.4 ps in lo at FF, from ``in_tag[2]`` into its input
+register). The sign-off command does not judge the project's own clock
+targets, and the two items below are open on run 22. They
 are the only rows of ``signoff/pending``, each under the key given, with its
 figure.
 
@@ -1556,11 +1554,11 @@ figure.
      - 350 ps
      - ``make clock-report`` and ``make stage-table``, run 22.
    * - ``switch_sdf``
-     - On run 21 the switching simulation with routed delays fails at SS
-       at core_clk and the trunk's first pair, and every sink probe meets
-       both phases. It has not been run on run 22.
+     - The switching simulation with routed delays fails at SS at core_clk
+       (349.72 ps high) and the trunk's first pair (348.53 and 348.62 ps),
+       and every sink probe meets both phases (least 350.17 ps, low at FF).
      - 350 ps
-     - ``make switch-sdf``, run 21 (*Clock switching with layout delays*).
+     - ``make switch-sdf``, run 22 (*Clock switching with layout delays*).
 
 Both items are the same miss above the registers. From the trunk's first pair
 to the sink with the longest high phase the phase stack spans about 11 ps at

@@ -836,3 +836,37 @@ each at its own check (exit 0)::
 
     inject: gates_closed caught at ERROR [24.532 ns] no clock least_high_gated_slow: no edge within a cycle for th...
     inject: combine_glitch caught at ERROR [13.282 ns] phase core_clk: high phase of 6.22 ps, limit 350 ps
+
+Run 22
+------
+
+``make switch-sdf`` ran on run 22 on the build of the release 1.3 commit,
+with the views' SPEF and the probe set of its stage tables and clock
+reports. ``runs/clock-switch-sdf.csv`` now holds run 22's figures. In hi
+outside the switches, high/low in ps:
+
+=========================== ================= =================
+Probe                       SS                FF
+=========================== ================= =================
+core_clk                    **349.72**/359.48 351.74/357.46
+rate mux NOR2 (read inv.)   356.46/352.74     354.15/355.05
+rate mux inverter           353.64/355.56     353.21/355.99
+clktrunk_1_0                **348.53**/360.67 351.70/357.50
+clktrunk_1_1                **348.62**/360.58 351.73/357.47
+clktrunk_3_2                351.48/357.72     353.76/355.44
+clktrunk_3_3                351.85/357.35     354.36/354.84
+lowest tap of SS            350.59/358.61     354.60/354.60
+highest tap of SS           353.61/355.59     354.87/354.33
+least low phase, gated      358.67/350.53     357.21/351.99
+least low phase, free       358.36/350.84     357.93/351.27
+least low phase, TT pick    357.76/351.44     359.03/350.17
+=========================== ================= =================
+
+SS fails at the same three probes as on run 21, at every clk_hi cycle
+(3,458 failures each): core_clk and the two inverters of the trunk's first
+pair, which the stage table reads at 349.39, 348.01 and 348.13 ps. FF passes
+at every probe, the lowest the low phase of 350.17 ps at the gated sink
+picked by the TT clock report. Every sink probe meets at both corners, and
+the slowest switch took 5.40 cycles of the slower clock at SS and 5.34 at
+FF. ``make switch-sdf-inject`` caught all nine planted faults, each at its
+own check.

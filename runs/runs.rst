@@ -59,6 +59,11 @@ run 21f     21d's sizes as a table         GDS           +11.6 (flow)  0        
 run 21g     sizes searched on 21f          GDS           +28.1 (flow)  0         not taken not taken none       -   not taken
 run 21h     21148f2, sizes from 21g        GDS           +10.1 (flow)  0         not taken not taken none       -   not taken
 run 21      7cd76f5, sizes from 21h        GDS, sign-off +38.7         0         +181.7    +7.4 FF   none       0   19,620
+run 22a     616cbd5, run 21's trunk sizes  GDS           not taken     not taken not taken not taken none       -   not taken
+run 22b-c   sizes searched on 22a, 22b     GDS           not taken     not taken not taken not taken none       -   not taken
+run 22d     sizes searched on 22c          GDS           -12.7 (flow)  -0.02     not taken not taken none       -   not taken
+run 22e-h   sizes searched on 22d to 22f   GDS           met (flow)    0         not taken not taken none       -   not taken
+run 22      1aa2c99, 22g and gate ECO      GDS, sign-off +20.9         0         +175.5    +10.4 FF  none       0   19,388
 =========== ============================== ============= ============= ========= ========= ========= ========== === =============
 
 Hold at placement is with ideal clocks. The place-2 and place-3 rows differ
@@ -138,6 +143,12 @@ the switching simulation and some taps 349.06 ps, so the two phase rows of
 20*, and its size in *Size and scan chains of run 20*. Its setup slack is
 +0.96 ps in the flow's final report and +9.8 ps in sign-off.
 
+Runs 22a to 22h lay out the RTL with the flush fix of commit 616cbd5, whose
+new netlist renames the local trees, and search the clock sizes again; run 22
+adds a swap of six clock gates within their outline on the routed layout and
+is the layout of record of release 1.3 (*Sign-off of run 22*). Their setup
+is the flow's final report where it was read.
+
 Run 8's IR drop in sign-off was 15.2% on VDD and 17.3% on VSS at the context
 memories, with one 1.6 um source point per feed site on a 50 um grid; the
 median drop of the cells was 4%. The analysis now feeds each site over 16 um
@@ -160,3 +171,4 @@ Records of the runs that decided something:
 - *Size and scan chains of run 20*
 - *Clock distribution rounds of release 1.2*
 - *Sign-off of run 21*
+- *Sign-off of run 22*
